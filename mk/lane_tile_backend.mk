@@ -9,13 +9,16 @@ TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_BACKEND_CONF
 TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG)
 TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/lane_tile/eco.tcl \
   constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
+TILE_VT_INPUTS = $(TILE_RESULTS)/5_4_eco.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/lane_tile/vt_extract.tcl \
+  flow/lane_tile/vt_swap.tcl constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
 TILE_FINAL_INPUTS = $(TILE_RESULTS)/5_route.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) scripts/layout_picture.py
 
-.PHONY: lane_tile-cts lane_tile-route lane_tile-eco lane_tile-final
+.PHONY: lane_tile-cts lane_tile-route lane_tile-eco lane_tile-vt lane_tile-final
 
 lane_tile-cts: $(TILE_BUILD)/cts.done
 lane_tile-route: $(TILE_BUILD)/route.done
 lane_tile-eco: $(TILE_BUILD)/eco.done
+lane_tile-vt: $(TILE_BUILD)/vt.done
 lane_tile-final: $(TILE_BUILD)/final.done
 
 $(TILE_BUILD)/cts.hash: $(TILE_BUILD)/gate.done FORCE
@@ -27,7 +30,10 @@ $(TILE_BUILD)/route.hash: $(TILE_BUILD)/cts.done FORCE
 $(TILE_BUILD)/eco.hash: $(TILE_BUILD)/route.done FORCE
 	$(call stamp,$(TILE_ECO_INPUTS),$(TILE_PLACE_DONT_USE))
 
-$(TILE_BUILD)/final.hash: $(TILE_BUILD)/eco.done FORCE
+$(TILE_BUILD)/vt.hash: $(TILE_BUILD)/eco.done FORCE
+	$(call stamp,$(TILE_VT_INPUTS),$(TILE_VT_SETTINGS))
+
+$(TILE_BUILD)/final.hash: $(TILE_BUILD)/vt.done FORCE
 	$(call stamp,$(TILE_FINAL_INPUTS),)
 
 # Build the clock tree and repair timing against the built tree
@@ -50,7 +56,20 @@ $(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.hash
 	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  TILE_ECO_SDC=$(CURDIR)/constraints/lane_tile_flow.sdc
 	test -s $(TILE_RESULTS)/5_4_eco.odb
-	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/5_route.odb
+	touch $@
+
+# Swap the cells of the paths that still miss setup to SLVT on the routed database, which needs no routing, into
+# the database that the final stage reads. Two sessions: extraction, then the swaps with no extraction, since
+# extraction drops the router's patches from a database written after it.
+TILE_VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=10 VT_MAX_SWAPS=400 VT_CLOCK_TREE=1 VT_CLOCK_GATE_FLAVOR=L
+$(TILE_BUILD)/vt.done: $(TILE_BUILD)/vt.hash
+	rm -f $(TILE_RESULTS)/5_5_vt.odb $(TILE_RESULTS)/5_5_vt_before.spef
+	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/vt_extract.tcl RUN_LOG_NAME_STEM=5_5_vt_extract
+	test -s $(TILE_RESULTS)/5_5_vt_before.spef
+	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_swap \
+	  TILE_ECO_SDC=$(CURDIR)/constraints/lane_tile_flow.sdc $(TILE_VT_SETTINGS)
+	test -s $(TILE_RESULTS)/5_5_vt.odb
+	cp $(TILE_RESULTS)/5_5_vt.odb $(TILE_RESULTS)/5_route.odb
 	touch $@
 
 # Fill, report, stream the GDS, and name the results that sign-off reads
