@@ -9,8 +9,8 @@ TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_BACKEND_CONF
 TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG)
 TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/lane_tile/eco.tcl \
   constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
-TILE_VT_INPUTS = $(TILE_RESULTS)/5_4_eco.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/lane_tile/vt_extract.tcl \
-  flow/lane_tile/vt_swap.tcl constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
+TILE_VT_INPUTS = $(TILE_RESULTS)/5_4_eco.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
+  flow/scripts/vt_swap.tcl constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
 TILE_FINAL_INPUTS = $(TILE_RESULTS)/5_route.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) scripts/layout_picture.py
 
 .PHONY: lane_tile-cts lane_tile-route lane_tile-eco lane_tile-vt lane_tile-final
@@ -62,12 +62,14 @@ $(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.hash
 # the database that the final stage reads. Two sessions: extraction, then the swaps with no extraction, since
 # extraction drops the router's patches from a database written after it.
 TILE_VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=10 VT_MAX_SWAPS=400 VT_CLOCK_TREE=1 VT_CLOCK_GATE_FLAVOR=L
+TILE_VT_FILES = VT_INPUT=5_4_eco.odb VT_SPEF=$(TILE_RESULTS)/5_5_vt_before.spef VT_OUTPUT=$(TILE_RESULTS)/5_5_vt.odb \
+  VT_REPORT=$(TILE_REPORTS)/5_5_vt_swaps.txt VT_SDC=$(CURDIR)/constraints/lane_tile_flow.sdc
 $(TILE_BUILD)/vt.done: $(TILE_BUILD)/vt.hash
 	rm -f $(TILE_RESULTS)/5_5_vt.odb $(TILE_RESULTS)/5_5_vt_before.spef
-	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/vt_extract.tcl RUN_LOG_NAME_STEM=5_5_vt_extract
+	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_extract.tcl RUN_LOG_NAME_STEM=5_5_vt_extract $(TILE_VT_FILES)
 	test -s $(TILE_RESULTS)/5_5_vt_before.spef
-	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_swap \
-	  TILE_ECO_SDC=$(CURDIR)/constraints/lane_tile_flow.sdc $(TILE_VT_SETTINGS)
+	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_swap \
+	  $(TILE_VT_FILES) $(TILE_VT_SETTINGS)
 	test -s $(TILE_RESULTS)/5_5_vt.odb
 	cp $(TILE_RESULTS)/5_5_vt.odb $(TILE_RESULTS)/5_route.odb
 	touch $@

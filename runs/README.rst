@@ -105,6 +105,17 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 30,729 (35,127 placed)
      - 120.4 x 60.2
      - Lane tile routed to GDS
+   * - T8
+     - T7 with the Vt stage (clock tree and four data cells swapped)
+     - GDS, ``SIGNOFF PASS``
+     - +14.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 30,729 (35,127 placed)
+     - 120.4 x 60.2
+     - Lane tile routed to GDS
    * - R1
      - ``jablonec_thp`` around T5's views, first trunk
      - GDS

@@ -71,3 +71,27 @@ T7 runs the corrected ECO stage (database written before extraction; slew and lo
 The run wrote the tile's row of ``runs/signoff.csv`` (setup -5.083 ps, hold +12.544 ps, 9.97 mW at typical, 191,987 um of wire). Repair before routing reached +30 ps, but routing every net again moved the slack by 35 ps, so a margin of 30 ps is not enough for this stage; the next round needs either a routing step that keeps the unchanged nets' wires or a repair on the routed wires themselves.
 
 The project's clock report on T7: insertion 313.7 ps at SS (least 269.6 ps) with 44.1 ps of skew, and 182.3 ps with 33.3 ps at FF, in both modes; port registers within +21.8 ps (SS) and +18.2 ps (FF) of their mean; SLVT 0.6% of 35,127 cells; 99.2% of flops gated. The scan shift simulation passed on T7's netlist and on the top's of run R2.
+
+Vt ECO (T8)
+-----------
+
+T8 adds the Vt stage (``make lane_tile-vt``, ``flow/scripts/vt_extract.tcl`` and ``flow/scripts/vt_swap.tcl``) between T7's ECO and the final stage, at commit 69eb8c0 with the scripts moved under ``flow/scripts`` since. An ASAP7 cell and its other-Vt twins share outline, pins and obstructions in the kit's LEFs, so the stage swaps masters on the routed database and routes nothing: the layout is T7's, and only the Vt layers of the GDS change.
+
+The stage reads extracted parasitics before the constraints, as sign-off does. T7's ECO read them the other way round: the port budgets count from the registers' mean clock arrival, which the constraints compute as they are read, and without parasitics that mean came out 7 ps early. That is the gap between T7's own report (+2.2 ps) and sign-off's (-5.1 ps); the stage's first report reads -4.9 ps.
+
+It then swaps the clock tree: 429 cells, the tree's buffers and delay buffers from LVT to SLVT and the 70 clock gates from RVT to LVT. A trial with the gates at SLVT too sped the gated branches more than the ungated registers behind the tree's delay buffers, which then sat 40 ps after the port registers' mean; with the gates at LVT they sit 29 ps after it. Last it swaps to SLVT the cells of each path under a 15 ps setup margin, keeping a swap only while hold stays at 10 ps or more (or no worse) at both corners: 4 cells. Its report after the swaps reads setup +15.5 ps and hold +11.8 ps.
+
+.. image:: lane_tile_routed_eco.png
+   :width: 600
+
+The picture is T7's, whose geometry T8 keeps.
+
+``signoff run signoff/lane_tile.toml -j 6 --record`` on T8 (out folder ``build/signoff/lane_tile_s4``, 21 minutes) ends in ``SIGNOFF PASS lane_tile``: 26 checks pass, and frozen, macros, antenna, rebuilt, levels, goals, faults and record have nothing to judge. Its figures, in ``runs/signoff.csv``:
+
+- setup +14.8 ps at SS and hold +11.5 ps at FF in the functional mode; shift mode +2,520.8 ps and +12.1 ps
+- clock latency 235.7 ps and skew 45.1 ps by sign-off's count, port skew 25.9 ps, clock slew 25.1 ps
+- 35,127 placed cells, 62.6% utilization, 192.0 mm of wire, no router or deck marker
+- 10.20 mW on sign-off's workload at typical (1.77 mW of it in the clock), IR drop 0.37%
+- mutants: 26 of 30 caught (86.7%), the bar met; 7 survivors are listed for the bench
+
+The project's own checks on T8 (``make own-checks-lane_tile`` with the final stage's parasitics) pass: insertion 267.1 ps at SS (least 224.7 ps) with 42.4 ps of skew, and 172.5 ps (least 132.9 ps) with 39.6 ps at FF, in both modes; port registers within +29.4 ps (SS) and +23.4 ps (FF) of their mean; SLVT 1.6% of 35,127 cells; 99.2% of 2,951 flops behind clock gates, the 24 others ungated on ``clk``. The tile's tree is still 17 ps over the plan's 250 ps share at its latest register, an ungated one behind the delay buffers.

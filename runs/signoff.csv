@@ -14,10 +14,10 @@ lane_tile,core_area_um2,7250.49
 lane_tile,die_area_um2,7645.31
 lane_tile,excepted_endpoints,0
 lane_tile,exceptions,2
-lane_tile,hold_slack_ns,0.012544
+lane_tile,hold_slack_ns,0.011465
 lane_tile,period_ns,0.903
-lane_tile,power_mw,9.96715
-lane_tile,setup_slack_ns,-0.005083
+lane_tile,power_mw,10.1955
+lane_tile,setup_slack_ns,0.014789
 lane_tile,synth_cells,30729
 lane_tile,timed_endpoints,13508
 lane_tile,wire_length_um,191987

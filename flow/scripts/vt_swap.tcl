@@ -1,11 +1,11 @@
-# Lane tile Vt ECO, second session: faster threshold voltages on the routed tile
+# Vt ECO, second session: faster threshold voltages on a routed database
 
-# The ECO stage (eco.tcl) routes every signal net again, which moved setup by some 35 ps, so its repair can't
-# aim closely. This stage works on the routed result without routing: an ASAP7 cell and its other-Vt twins have
+# The tile's ECO stage routes every signal net again, which moved setup by some 35 ps, so its repair can't aim
+# closely. This stage works on a routed database (VT_INPUT in the results folder) without routing: an ASAP7 cell and its other-Vt twins have
 # the same outline, pins and obstructions in the kit's LEFs and differ only in the Vt implant layer, so swapping
 # the master leaves every wire valid and needs only a new GDS.
 #
-# With the parasitics that vt_extract.tcl wrote, read for each corner, it first swaps the clock tree (with
+# With the parasitics that vt_extract.tcl wrote (VT_SPEF), read for each corner, and the constraints VT_SDC, it first swaps the clock tree (with
 # VT_CLOCK_TREE = 1): every buffer that drives a clock net to SLVT and every clock gate to VT_CLOCK_GATE_FLAVOR.
 # Then it takes the endpoints whose setup slack at the slow corner is under VT_SETUP_MARGIN, walks each one's worst
 # path, and swaps each LVT or RVT cell on it to its SLVT twin, from the endpoint back toward the start point. Such a
@@ -13,7 +13,7 @@
 # already lower, does not fall), while setup at the slow corner gets worse nowhere, and while it gains the endpoint
 # at least 0.1 ps; otherwise it is undone. The database is written without extraction in this session.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_1_grt.sdc
+load_design $::env(VT_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 set setup_margin $::env(VT_SETUP_MARGIN)
 set hold_margin $::env(VT_HOLD_MARGIN)
@@ -21,12 +21,12 @@ set max_swaps $::env(VT_MAX_SWAPS)
 
 # Parasitics first, then the constraints, as sign-off reads them: the port budgets count from the mean clock
 # arrival, which the constraints compute when they are read. Read before the parasitics, that mean came out 7 ps
-# early on run T7's routed tile, and its slack 7 ps better than sign-off's.
+# early on the tile's run T7, and its slack 7 ps better than sign-off's.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_vt_before.spef
+  read_spef -corner $corner $::env(VT_SPEF)
 }
 set ::clock_tree_built 1
-read_sdc $::env(TILE_ECO_SDC)
+read_sdc $::env(VT_SDC)
 set_propagated_clock [all_clocks]
 set setup_corner [lindex $::env(CORNERS) 0]
 
@@ -177,7 +177,7 @@ while {[llength $swaps] - $clock_swaps < $max_swaps} {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/5_5_vt_swaps.txt w]
+set report [open $::env(VT_REPORT) w]
 puts $report "# Vt ECO swaps: instance, old master, new master ($clock_swaps clock tree cells, [expr {[llength $swaps] - $clock_swaps}] data path cells, [dict size $stuck] endpoints left with no swap)"
 foreach swap $swaps {
   puts $report [join $swap " "]
@@ -191,4 +191,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-orfs_write_db $::env(RESULTS_DIR)/5_5_vt.odb
+orfs_write_db $::env(VT_OUTPUT)

@@ -1,11 +1,11 @@
-# Lane tile Vt ECO, first session: parasitics of the routed database
+# Vt ECO, first session: parasitics of the routed database
 
-# Extracts the ECO'd tile's wires into a SPEF for vt_swap.tcl, with the cut resistances of the platform's
+# Extracts the routed wires of VT_INPUT (a database in the results folder) into VT_SPEF for vt_swap.tcl, with the cut resistances of the platform's
 # setRC.tcl set on the technology's cut layers first, since the technology LEF leaves them out and extraction
 # otherwise counts every via as free. The session writes no database: extraction drops the router's patches, so a
-# database written after it would lose them (see the tile's run record, run T6).
+# database written after it would lose them (the tile's run T6).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_1_grt.sdc
+load_design $::env(VT_INPUT) 5_1_grt.sdc
 
 # Cut resistances from the platform's setRC.tcl, in kohm there and ohm on the technology's layers
 set tech [ord::get_db_tech]
@@ -29,5 +29,5 @@ puts "Vt ECO: cut resistances of $cuts layers from setRC.tcl"
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_vt_before.spef
+write_spef $::env(VT_SPEF)
 puts "Vt ECO: parasitics written"
