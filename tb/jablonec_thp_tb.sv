@@ -245,6 +245,12 @@ module jablonec_thp_tb;
     lane_model other;
     count = candidates[lane].size();
     for (int i = 0; i < count; i++) begin
+      other = candidates[lane][i].cancel_fork(cycle);
+      if (other != null)
+        candidates[lane].push_back(other);
+    end
+    count = candidates[lane].size();
+    for (int i = 0; i < count; i++) begin
       other = candidates[lane][i].step(cycle, active, valid, data);
       if (other != null)
         candidates[lane].push_back(other);
@@ -415,6 +421,7 @@ module jablonec_thp_tb;
   bit active_unsure [16];
   bit active_written [16];
   longint commit_high [16];
+  longint commit_frame_cycle [16];
   longint mask_write_clk;
   logic [15:0] mask_written;
   longint capture_arm_clk;
@@ -766,9 +773,12 @@ module jablonec_thp_tb;
     active_unsure[lane] = 0;
     low = cycle + 12;
     high = cycle + 105;
+
+    // A cancel that the tile holds at least 9 cycles before the apply acts from cycle + 1 to high - 8
     foreach (candidates[lane][i])
-      candidates[lane][i].commit(words, low, high);
+      candidates[lane][i].commit(words, low, high, cycle + 1, high - 8);
     commit_high[lane] = high;
+    commit_frame_cycle[lane] = cycle;
     commits_done++;
   endfunction
 
@@ -1584,6 +1594,90 @@ module jablonec_thp_tb;
     reg_write_ok(ADDR_COEF_STAGED + 4*lane + phase, word);
   endtask
 
+  // Stage a new target and a phase-3 main cursor of the other sign
+  task automatic stage_target_change(int lane);
+    logic [63:0] word;
+    int main_cursor;
+    word = staged[lane][0];
+    word[63:62] = word[63:62] + 2'(1 + $urandom_range(2));
+    stage_word(lane, 0, word);
+    word = staged[lane][3];
+    main_cursor = (coefficient(word, 1) >= 0) ? -48 : 48;
+    word[13:7] = main_cursor[6:0];
+    stage_word(lane, 3, word);
+  endtask
+
+  // Commit a lane while toggling it, so that every block its apply tags is dropped
+  task automatic commit_with_dropped_tags(int lane);
+    commit_lane(lane);
+    while (cycle < commit_high[lane] + 6) begin
+      enable_control[lane] = 1;
+      wait_cycles(1);
+      enable_control[lane] = 0;
+      wait_cycles(2);
+    end
+  endtask
+
+  // Check that the old set stays in use between a commit's cancel and its apply
+  // The previous commit's tagged blocks were all dropped, so the tile's shadow words hold a set that never became
+  // active, and its apply waits for a block. The next commit's cancel drops that apply. Blocks accepted after the
+  // cancel and before the new apply must use the old active set, with its own target, in the precoder and the FFE.
+  // The bench cannot see the cancel, so the lane is enabled a few cycles before the apply delay that a commit of the
+  // same lane showed, and a trial counts only if every surviving model candidate accepted a block in that gap.
+  task automatic check_cancel_after_dropped_tags(int lane);
+    longint apply_delay;
+    longint enable_cycle;
+    int errors_before;
+    int landed;
+    bit hit;
+
+    // Measure the apply delay with the lane running
+    progress($sformatf("check cancel after dropped tags: measuring the apply delay of lane %0d", lane));
+    valid_force[lane] = 1;
+    enable_control[lane] = 1;
+    stage_target_change(lane);
+    commit_lane(lane);
+    wait_until_cycle(commit_high[lane] + 12);
+    apply_delay = candidates[lane][0].tag_cycle - 1 - commit_frame_cycle[lane];
+    foreach (candidates[lane][i])
+      if (candidates[lane][i].tag_cycle != candidates[lane][0].tag_cycle)
+        fail($sformatf("check cancel after dropped tags: lane %0d apply tag not resolved", lane));
+    progress($sformatf("lane %0d: apply in the tile %0d cycles after the commit frame", lane, apply_delay));
+
+    // Enable the lane 3, 6 and 9 cycles before the expected apply
+    errors_before = errors;
+    landed = 0;
+    for (int trial = 1; trial <= 3; trial++) begin
+      stage_target_change(lane);
+      commit_with_dropped_tags(lane);
+      wait_cycles(10);
+      foreach (candidates[lane][i])
+        candidates[lane][i].cancelled_blocks = 0;
+      commit_lane(lane);
+      enable_cycle = commit_frame_cycle[lane] + apply_delay - 3 * trial;
+      if (cycle + 2 > enable_cycle)
+        fail($sformatf("check cancel after dropped tags: enable of lane %0d due in cycle %0d, which has passed",
+                       lane, enable_cycle));
+      wait_until_cycle(enable_cycle - 2);
+      enable_control[lane] = 1;
+      wait_until_cycle(commit_high[lane] + 20);
+      hit = 1;
+      foreach (candidates[lane][i])
+        if (candidates[lane][i].cancelled_blocks == 0)
+          hit = 0;
+      landed += hit;
+      progress($sformatf("lane %0d active from cycle %0d, %0d cycles before the expected apply: %s", lane,
+                         enable_cycle, 3 * trial, hit ? "blocks accepted between cancel and apply" : "no block in the gap"));
+    end
+    valid_force[lane] = -1;
+    if (landed == 0)
+      fail($sformatf("check cancel after dropped tags: no trial enabled lane %0d between the cancel and the apply",
+                     lane));
+    if (errors > errors_before)
+      fail($sformatf("check cancel after dropped tags: lane %0d left the old set or its target before the new apply",
+                     lane));
+  endtask
+
   // Commit: every change of t, partial rewrite, disable in the window, commit behind commit
   task automatic test_commit();
     int target_order [13];
@@ -1707,6 +1801,10 @@ module jablonec_thp_tb;
         fail($sformatf("apply through a disable: lane %0d still has an apply pending after re-enable", lane));
     enable_control = saved_enables;
     check_lane_sets(5);
+
+    // check cancel after dropped tags
+    check_cancel_after_dropped_tags(0);
+    check_lane_sets(0);
   endtask
 
   // Send a frame and wait for it to leave

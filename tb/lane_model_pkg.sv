@@ -45,6 +45,11 @@ package lane_model_pkg;
     bit commit_queued;
     longint queued_low;
     longint queued_high;
+    bit cancel_due;
+    longint cancel_low;
+    longint cancel_high;
+    bit after_cancel;
+    int cancelled_blocks;
 
     // precoder and history
     bit was_active;
@@ -76,6 +81,9 @@ package lane_model_pkg;
       end
       apply_state = APPLY_NONE;
       commit_queued = 0;
+      cancel_due = 0;
+      after_cancel = 0;
+      cancelled_blocks = 0;
       window_low = 0;
       window_high = 0;
       tag_cycle = 0;
@@ -106,6 +114,11 @@ package lane_model_pkg;
       other.commit_queued = commit_queued;
       other.queued_low = queued_low;
       other.queued_high = queued_high;
+      other.cancel_due = cancel_due;
+      other.cancel_low = cancel_low;
+      other.cancel_high = cancel_high;
+      other.after_cancel = after_cancel;
+      other.cancelled_blocks = cancelled_blocks;
       other.was_active = was_active;
       other.p_prev = p_prev;
       other.record_accepted = record_accepted;
@@ -122,7 +135,10 @@ package lane_model_pkg;
     function bit same_as(lane_model other);
       if (apply_state != other.apply_state || commit_queued != other.commit_queued)
         return 0;
-      if (apply_state != APPLY_NONE)
+      if (apply_state == APPLY_TAGGED || commit_queued || cancel_due || other.cancel_due)
+        return 0;
+      if (apply_state == APPLY_WAIT && (pending_words != other.pending_words || window_low != other.window_low
+                                        || window_high != other.window_high || after_cancel != other.after_cancel))
         return 0;
       if (active_words != other.active_words || p_prev != other.p_prev || was_active != other.was_active)
         return 0;
@@ -135,12 +151,19 @@ package lane_model_pkg;
     endfunction
 
     // Start an apply that reaches the tile in cycle low..high
-    function void commit(logic [63:0] words [4], longint low, longint high);
-      if (apply_state == APPLY_TAGGED) begin
+    // While an earlier apply is in progress, the commit waits for its cancel, which acts from a cycle in
+    // first_cancel..last_cancel: an untagged apply is then dropped, and a tagged block that is dropped later is not
+    // tagged again.
+    function void commit(logic [63:0] words [4], longint low, longint high, longint first_cancel,
+                         longint last_cancel);
+      if (apply_state != APPLY_NONE) begin
         queued_words = words;
         queued_low = low;
         queued_high = high;
         commit_queued = 1;
+        cancel_due = 1;
+        cancel_low = first_cancel;
+        cancel_high = last_cancel;
         return;
       end
       pending_words = words;
@@ -151,6 +174,7 @@ package lane_model_pkg;
 
     // Start a queued commit once the tagged block is settled
     function void start_queued();
+      cancel_due = 0;
       if (!commit_queued)
         return;
       commit_queued = 0;
@@ -158,6 +182,33 @@ package lane_model_pkg;
       apply_state = APPLY_WAIT;
       window_low = queued_low;
       window_high = queued_high;
+    endfunction
+
+    // Act on the queued commit's cancel
+    function void take_cancel();
+      cancel_due = 0;
+      if (apply_state == APPLY_WAIT) begin
+        apply_state = APPLY_NONE;
+        start_queued();
+        after_cancel = 1;
+      end
+    endfunction
+
+    // Return a copy in which the cancel acts from this cycle, or act on it when its last cycle has come
+    function lane_model cancel_fork(longint cycle);
+      lane_model other;
+      if (!cancel_due || cycle < cancel_low)
+        return null;
+      if (cycle >= cancel_high) begin
+        take_cancel();
+        return null;
+      end
+      other = copy();
+      other.take_cancel();
+      other.label = label * 2 + 1;
+      label = label * 2;
+      forks++;
+      return other;
     endfunction
 
     function logic [575:0] expected_output(longint cycle);
@@ -203,9 +254,10 @@ package lane_model_pkg;
             expected_block[(cycle + m) % 8] = 0;
           end
           if (apply_state == APPLY_TAGGED && tag_cycle >= cycle - 4) begin
-            if (commit_queued) begin
+            if (commit_queued && !cancel_due) begin
               apply_state = APPLY_NONE;
               start_queued();
+              after_cancel = 1;
             end
             else begin
               apply_state = APPLY_WAIT;
@@ -241,11 +293,16 @@ package lane_model_pkg;
         if (apply_state == APPLY_WAIT && cycle >= window_high + 1) begin
           apply_state = APPLY_TAGGED;
           tag_cycle = cycle;
+          after_cancel = 0;
         end
         if (apply_state == APPLY_TAGGED)
           words = pending_words;
         else
           words = active_words;
+
+        // count blocks that take the old set between a cancel and the next tag
+        if (apply_state == APPLY_WAIT && after_cancel)
+          cancelled_blocks++;
         target = int'(words[0][63:62]);
         for (int q = 0; q < 4; q++)
           for (int k = 0; k < TAPS; k++)
