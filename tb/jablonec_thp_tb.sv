@@ -1630,6 +1630,7 @@ module jablonec_thp_tb;
     int errors_before;
     int landed;
     bit hit;
+    string outcome;
 
     // Measure the apply delay with the lane running
     progress($sformatf("check cancel after dropped tags: measuring the apply delay of lane %0d", lane));
@@ -1666,8 +1667,12 @@ module jablonec_thp_tb;
         if (candidates[lane][i].cancelled_blocks == 0)
           hit = 0;
       landed += hit;
+      if (hit)
+        outcome = "blocks accepted between cancel and apply";
+      else
+        outcome = "no block in the gap";
       progress($sformatf("lane %0d active from cycle %0d, %0d cycles before the expected apply: %s", lane,
-                         enable_cycle, 3 * trial, hit ? "blocks accepted between cancel and apply" : "no block in the gap"));
+                         enable_cycle, 3 * trial, outcome));
     end
     valid_force[lane] = -1;
     if (landed == 0)
