@@ -115,6 +115,8 @@ The tile's outline follows from its synthesized cell area at 58% utilization and
 
 The first placements replace the estimates. At three FFE taps the tile's core is 120.4 x 60.2 um (run T4), the lane pitch 133.344 um with 10.764 um channels between tiles, the top region 54 um wide and the die 2196.1 x 84.0 um (run P1). The row is therefore about 0.25 mm longer than the plan's estimate, because the tile synthesized to about 30,700 cells against the estimate of 24,000.
 
+The lane enable and tile reset wires run from the top region along the north channel to every tile in one cycle, up to about 1.03 mm to lanes 0 and 15. Each lane's ``lane_active`` register stands at the core's north edge together with the gates that feed it alone and the buffers and inverters that drive its tile pin alone. It stands under its ``lane_enable`` pin when the wire to its tile is at most 900 um, and is otherwise moved toward its tile by the excess, so that its input cycle carries part of the wire. With the registers under their pins, lane 15's enable missed its output cycle by 156 ps (run R2); moved by the excess over 750 um, lanes 0 and 15 kept over 200 ps in the output cycle and -26 and +49 ps in the input cycle (run R3).
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -123,7 +125,7 @@ Tiles route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power, and
 Clocking
 --------
 
-``clk`` enters at the middle of the top region's north edge and feeds a balanced binary trunk along the north channel with 16 leaves at the tiles' clock pins, each leaf at the same wire length (about 900 um) and buffer count. The trunk runs on M6 at the minimum width with double spacing and drops to the tiles on M7. The plan's double width is not legal on ASAP7, whose rules forbid even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the extraction rules model only the minimum width. Its buffers sit at the branch points and are repeated about every 200 um between them, because an unbuffered 500 um branch takes about 240 ps with a slew beyond the Liberty tables. Trunk buffers and the tile's root buffer are SLVT.
+``clk`` enters at the middle of the top region's north edge and feeds a balanced binary trunk along the north channel with 16 leaves at the tiles' clock pins, each leaf at the same wire length (about 900 um) and buffer count. The trunk runs on M6 at the minimum width with double spacing and drops to the tiles on M7. The plan's double width is not legal on ASAP7, whose rules forbid even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the extraction rules model only the minimum width. Its buffers sit at the branch points and are repeated about every 200 um between them, because an unbuffered 500 um branch takes about 240 ps with a slew beyond the Liberty tables. Trunk buffers and the tile's root buffer are SLVT. The tile's tree is built from LVT buffers, and the tile's Vt stage swaps them to SLVT and its clock gates from RVT to LVT on the routed tile, which needs no routing because the kit's Vt twins share their layout.
 
 .. list-table:: Insertion budget at SS, every mode
    :header-rows: 1

@@ -1,10 +1,14 @@
 include = "signoff/jablonec_thp.limits.toml"
 design = "designs/jablonec_thp.json"
 
+# The layout that a run judges: the top's build folder, or a copy of one run's results (-D layout=...)
+[vars]
+layout = "build/jablonec_thp"
+
 [files]
-synth = "build/jablonec_thp/synth.v"
-odb = "build/jablonec_thp/final.odb"
-gds = "build/jablonec_thp/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,9 +20,9 @@ sdc = ["constraints/jablonec_thp_shift.sdc"]
 
 [[macro]]
 name = "lane_tile"
-lef = "build/jablonec_thp/tile_views/lane_tile.lef"
+lef = "$layout/tile_views/lane_tile.lef"
 gds = "build/lane_tile/final.gds"
-lib = { slow = "build/jablonec_thp/tile_views/lane_tile_slow.lib", typical = "build/jablonec_thp/tile_views/lane_tile_typical.lib", fast = "build/jablonec_thp/tile_views/lane_tile_fast.lib" }
+lib = { slow = "$layout/tile_views/lane_tile_slow.lib", typical = "$layout/tile_views/lane_tile_typical.lib", fast = "$layout/tile_views/lane_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -12,12 +12,25 @@ BACKEND_DIR := $(FLOW_DIR)/jablonec_thp/backend
 export PRE_CTS_TCL = $(BACKEND_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/jablonec_thp_func.sdc
+# The repair reads the flow constraints: the functional mode's with the scan enable free and the scan ports held to
+# shift mode's hold budget, so shift paths get hold repair too.
+export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/jablonec_thp_flow.sdc
 export TILE_VIEWS
 
 # Timing repair margins, in ps
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Timing repair keeps the long wires' repeaters
+# Its buffer removal took repeaters off lane 0's enable wire after the tree and at global route, after the slew
+# repair had run, and left 303 um unbuffered into an INVx8: one pin 115 ps over the slew limit (run R2).
+export SKIP_BUFFER_REMOVAL = 1
+
+# Slew and load margins of the repair after the tree and at global route
+# Repaired to the Liberty limit on estimated wires, a 96-load select net inside the crossing reached 330 ps at FF
+# after extraction, against the 320 ps limit (run R3).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Global route
 # The lane control and scan wires cross half the row in one cycle. Without resistance awareness the router puts

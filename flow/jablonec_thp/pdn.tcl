@@ -38,14 +38,21 @@ add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.078}
 add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
 
+# Keep-out of the top's straps around a macro
+# Half the rows' keep-out, so that the top's M5 straps reach past the first row beside a macro. At the rows' full
+# keep-out the straps ended one row short, pdngen trimmed them to their last via, and the rail of the row next to
+# each tile's long edge had no via over the tile's whole width: run R2 read its worst drop there (3.02%, over a
+# tile's north edge).
+set macro_grid_halo [expr {$::env(MACRO_ROWS_HALO_X) / 2.0}]
+
 # Tiles
 # The tile's M5 straps are its supply pins: join them to the M6 straps that cross the tile.
 define_pdn_grid -name {tiles} -voltage_domains {CORE} -macro -cells {lane_tile} \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+  -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid {tiles} -layers {M5 M6}
 
 # SRAMs
 # The M5 straps cross the SRAMs' M4 supply bars.
 define_pdn_grid -name {srams} -voltage_domains {CORE} -macro -cells {fakeram7_128x64 fakeram_256x64} \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+  -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid {srams} -layers {M4 M5}

@@ -197,20 +197,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Pad the top's own scan inputs for shift-mode hold
-# The flow repairs hold in functional mode alone, where scan_in is bounded only by set_max_delay. In shift mode
-# the first flop of chain 8 sat on a late branch, 30 ps past the mean that scan_in counts from at the fast
-# corner, so four small buffers follow the port buffer of each of the top's own chains.
-foreach port {scan_in[8] scan_in[9]} {
-  set port_net [[$block findBTerm $port] getNet]
-  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
-  for {set number 1} {$number <= 4} {incr number} {
-    set net [[$port_buffer findITerm Y] getNet]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name scan_hold_[string map {[ _ ] {}} $port]_$number
-  }
-}
-global_connect
 
 # Repair setup and hold
 # Every PCS input takes a hold buffer or two in the north channel, more than the resizer's default share of new

@@ -1,0 +1,19 @@
+# JABLONEC-THP top, flow constraints
+
+# The functional constraints with the scan enable left free and the scan ports held to the shift mode's hold
+# budget. Held at 0 by case analysis, the enable keeps every scan flop on its functional input, and the functional
+# constraints drop the scan ports' hold checks, so the resizer would not repair the shift paths' hold: run R2 missed
+# it by 3.3 ps at the fast corner from scan_in[8]. Sign-off times each mode by that mode's own constraints; this file
+# serves the flow's repair from the clock tree on.
+source [file join [file dirname [info script]] jablonec_thp_func.sdc]
+unset_case_analysis [get_ports scan_en]
+
+# Shift mode's hold budget at the scan ports: 0 from the mean arrival, as in the shift constraints
+unset_path_exceptions -hold -from $scan_inputs
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[9]}]
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0} {
+  unset_path_exceptions -hold -to $scan_outputs
+  set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+  set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[9]}]
+}
