@@ -55,3 +55,27 @@ The lane-enable path is about 1.03 mm of repeated wire, some 800 ps, from regist
 The whole sign-off run of R2 (``signoff run signoff/jablonec_thp.toml -j 6``, out folder ``build/signoff/jablonec_thp_s2``, with the tile's GDS of run T7) passed lock, design, bench, coverage (100% of lines and branches), mutants, gatesim, equiv, rtl, structure, crossings (with the new entries), size, placement, grid, routing, power, macros, corners, parasitics, clocks, sdc, constrained and exceptions; gatesim, rtl and crossings showed as failed only because their pending rows had become stale, and the rows are gone. It stays open on slack, ir and electrical as above, and on lvs: R2's GDS merged the tile's GDS of run T6, while sign-off compares it with T7's, so the tile is not drawn as in its library. Its drc check (70 minutes) found, besides the tile's cell, 753 M2 and 5,053 M3 corner-spacing markers and 62,444 V1 enclosure markers on the top's own wires, which the tile's own runs do not show; their cause is not yet found. The goals check passed (1536 codes per cycle, latency 7, re-enable 9).
 
 The project's own checks on R2, with the tile's arrivals from T7: insertion from the block pin up to 684.6 ps at SS (least 626.5 ps; trunk 370.2 ps, tile tree 313.7 ps), over 595 ps, with 58.2 ps of skew; 497.9 ps and 73.7 ps at FF; ``ring_clk`` 76.1 ps and 8.0 ps. The port registers of all 16 tiles lie within 28.6 ps (SS) and 24.3 ps (FF) of their mean, within 45 ps. SLVT is 1.6% of the top's cells and 0.6% of the block's, and 98.1% of the block's 48,396 flops sit behind clock gates. Standard-cell power from the bench's workload at typical is 372.8 mW at full load, 194.2 mW with eight lanes (52.1%) and 15.9 mW idle (4.3%), with 9.3 mW of SRAMs apart; every connected leaf pin took simulated activity.
+
+Runs R3 and R4
+--------------
+
+R3 and R4 rebuild the top from synthesis around the views of the tile of run T8 (``make jablonec_thp-final``) and merge T8's GDS. R4 is the flow of commit a4fcb1b; R3 differs from it only in a lane reach of 750 um and no slew or load margin. Against R2 they change:
+
+- the lane registers: each ``lane_active`` register moves toward its tile by its wire's excess over the reach, together with the buffers and inverters that drive the tile pin alone. In R2 those cells stayed where global placement had put them, near the register's old place, so the enable wire ran there and back;
+- the power grid: the top's straps keep half the rows' keep-out from each macro. At the full keep-out pdngen trimmed the M5 straps short of the row beside each tile's long edge, whose rail then had no via over the tile's whole width;
+- the repair's constraints from the tree on (``constraints/jablonec_thp_flow.sdc``): the functional ones with ``scan_en`` free and the scan ports held to the shift mode's hold budget, in place of R2's hand padding of two scan inputs;
+- no buffer removal in timing repair, which in R2 took repeaters off lane 0's enable wire after the slew repair;
+- the Vt stage between routing and the final stage (it found nothing under its margin in R4).
+
+R3 left lanes 0 and 15 with 224 and 203 ps in the enable's output cycle and -26 and +49 ps in its input cycle (flow's extraction). Its whole sign-off run (``signoff run signoff/jablonec_thp.toml -D layout=build/snapshots/R3 -j 6 --record``, out folder ``build/signoff/jablonec_thp_s3``, 58 minutes) passed 27 checks, drc and lvs among them (no marker; the tile is drawn as in its library), ir at 1.46% (R2: 3.02%), grid, routing, clocks, power, gatesim, bench, coverage, mutants (29 of 30), levels and goals. It missed setup by 22.3 ps at SS from ``lane_enable[0]`` into lane 0's register, and the slew limit on 22 pins of one 96-load select net in the crossing at FF (330 ps against 320 ps).
+
+R4 moves only lanes 0 and 15, by 123 and 120 um (reach 900 um), and repairs slew and load with 20% margins.
+
+.. image:: jablonec_thp_routed.png
+   :width: 100%
+
+The picture is R4's routed top. The final stage's own report on R4 reads setup +27.4 ps and hold +6.5 ps, with tile clock pins at 343.5 to 356.3 ps at SS, tile registers at 570.3 ps on average and the top's registers at 557.6 to 595.3 ps.
+
+R4's whole sign-off run (``signoff run signoff/jablonec_thp.toml -D layout=build/snapshots/R4 -j 8 --record``, out folder ``build/signoff/jablonec_thp_s4``) ended in ``SIGNOFF PASS jablonec_thp``, 29 checks passed: drc (2,484 s, no marker), lvs, ir, slack, electrical, levels and goals among them. Its row of ``runs/signoff.csv`` is recorded. The project's own checks on R4 with T8's tile still miss insertion: from the block pin at SS the flops sit at up to 638.7 ps (least 582.8 ps; trunk 371.6 ps, tile tree 267.1 ps), over 595 ps, with 55.9 ps of skew; at FF 461.1 ps and 51.8 ps pass, and the port registers of all tiles lie within 36.7 ps (SS) and 29.9 ps (FF) of their mean. Flat timing of R4 with T8 (each copy's parasitics) misses setup by 51.7 ps at SS on two endpoints in the functional mode and hold by 7.3 ps at FF on 504 endpoints; the shift-mode sessions were not run. Standard-cell power from the bench's workload is 4.4% of full load idle and 52.2% with eight lanes.
+
+The build folder that held R3's and R4's databases was lost with the machine at the end of that session; ``make signoff`` rebuilds them from the committed files.
