@@ -133,9 +133,9 @@ Clocking
    * - Share
      - Figure
    * - trunk, block pin to tile clock pin
-     - 300 ps (measured 342 to 355 ps, run R2)
+     - 300 ps (measured 343.5 to 356.3 ps at the tile clock pins by the flow's final report, and 371.6 ps to the latest tile's tree by the project's own report, run R4)
    * - tile tree, clock pin to flop, two gate levels
-     - 250 ps (measured 263 ps on average, 313.7 ps at the latest flop, run T5)
+     - 250 ps (measured 313.7 ps at the latest flop with the tree builder's LVT tree, run T7, and 267.1 ps after the Vt stage, run T8)
    * - held back
      - 45 ps
    * - limit

@@ -138,5 +138,27 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 18,919 placed besides the macros
      - die 2196.1 x 84.0
      - Top routed to GDS, first pass
+   * - R3
+     - ``jablonec_thp`` around T8's views, lane registers moved (reach 750 um), grid past the macros' first rows
+     - GDS, sign-off open on setup and slew
+     - -22.3
+     -
+     -
+     - 0
+     - 0
+     - 19,890 placed besides the macros
+     - die 2196.1 x 84.0
+     - Top routed to GDS, first pass
+   * - R4
+     - R3 with a reach of 900 um and 20% slew and load margins
+     - GDS, ``SIGNOFF PASS``
+     - +28.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 4,274 synthesized
+     - die 2196.1 x 84.0
+     - Top routed to GDS, first pass
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
