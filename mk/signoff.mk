@@ -3,10 +3,18 @@
 # Every part runs even when an earlier one misses, and build/signoff/summary.txt lists each part's verdict. The
 # target fails when any part fails outright; signoff's OPEN (every miss listed as pending) counts as a miss that
 # is written down, not as a failure.
+#
+# Once both levels are built, three lanes run side by side, each on cores of its own: the tile's sign-off run
+# (SIGNOFF_TILE_THREADS), the top's (SIGNOFF_TOP_THREADS, most of it drc), and the project's scripts one after the
+# other (three threads each). Each lane writes its verdicts to a file of its own, and the summary joins them in a
+# fixed order, so a part that did not finish shows as FAIL.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
-SIGNOFF_THREADS := 8
+SIGNOFF_TILE_THREADS := 4
+SIGNOFF_TOP_THREADS := 8
+SIGNOFF_SCRIPT_PARTS := own-checks-lane_tile own-checks-jablonec_thp scan-shift power-report flat-timing
+SIGNOFF_VERDICTS := $(foreach part,lane_tile jablonec_thp scripts,build/signoff/verdict-$(part).txt)
 
-.PHONY: signoff signoff-layout signoff-checks
+.PHONY: signoff signoff-layout signoff-checks signoff-run-lane_tile signoff-run-jablonec_thp signoff-scripts
 
 signoff:
 	$(MAKE) --no-print-directory signoff-layout
@@ -20,23 +28,37 @@ signoff-layout:
 # Judge both levels
 signoff-checks:
 	@mkdir -p build/signoff
-	@: > $(SIGNOFF_SUMMARY)
-	@for level in lane_tile jablonec_thp; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level \
-	    | tee build/signoff/$$level.log || true; \
-	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$level.log | tail -1); \
-	  echo "$${verdict:-SIGNOFF ERROR (no verdict line)} signoff $$level" >> $(SIGNOFF_SUMMARY); \
-	done
-	@for part in own-checks-lane_tile own-checks-jablonec_thp scan-shift power-report flat-timing; do \
+	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_VERDICTS)
+	-$(MAKE) --no-print-directory -j3 signoff-run-lane_tile signoff-run-jablonec_thp signoff-scripts
+	@for verdicts in $(SIGNOFF_VERDICTS); do \
+	  if [ -s $$verdicts ]; then cat $$verdicts; else echo "FAIL $$verdicts missing: its part did not finish"; fi; \
+	done > $(SIGNOFF_SUMMARY)
+	@echo "Sign-off summary:"; cat $(SIGNOFF_SUMMARY)
+	@! grep -qE '^(FAIL|SIGNOFF (FAIL|ERROR))' $(SIGNOFF_SUMMARY)
+
+# One level's sign-off run; the verdict is signoff's last verdict line
+signoff-run-lane_tile signoff-run-jablonec_thp: signoff-run-%:
+	@mkdir -p build/signoff
+	@echo "signoff: $*"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_$(if $(filter lane_tile,$*),TILE,TOP)_THREADS) --out build/signoff/$* \
+	  > build/signoff/$*.log 2>&1 || true; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$*.log | tail -1 || true); \
+	echo "$${verdict:-SIGNOFF ERROR (no verdict line)} signoff $*" > build/signoff/verdict-$*.txt; \
+	cat build/signoff/verdict-$*.txt
+
+# The project's scripts, one after the other; the top's own checks read the tile's
+signoff-scripts:
+	@mkdir -p build/signoff
+	@: > build/signoff/verdict-scripts.tmp
+	@for part in $(SIGNOFF_SCRIPT_PARTS); do \
 	  echo "signoff: $$part"; \
 	  if $(MAKE) --no-print-directory $$part \
 	    SCAN_TILE=$(CURDIR)/build/lane_tile/final.odb SCAN_TOP=$(CURDIR)/build/jablonec_thp/final.odb \
 	    > build/signoff/$$part.log 2>&1; then \
-	    echo "PASS $$part" >> $(SIGNOFF_SUMMARY); \
+	    echo "PASS $$part" >> build/signoff/verdict-scripts.tmp; \
 	  else \
-	    echo "FAIL $$part (build/signoff/$$part.log)" >> $(SIGNOFF_SUMMARY); \
+	    echo "FAIL $$part (build/signoff/$$part.log)" >> build/signoff/verdict-scripts.tmp; \
 	  fi; \
 	done
-	@echo "Sign-off summary:"; cat $(SIGNOFF_SUMMARY)
-	@! grep -qE '^(FAIL|SIGNOFF (FAIL|ERROR))' $(SIGNOFF_SUMMARY)
+	@mv build/signoff/verdict-scripts.tmp build/signoff/verdict-scripts.txt
+	@cat build/signoff/verdict-scripts.txt
