@@ -198,4 +198,4 @@ Both levels are timed at SS 0.63 V 100 C with 5% OCV and at FF for hold, with a 
 RTL freeze
 ----------
 
-The RTL is frozen at the ``rtl/`` files of commit f2e5ec3 (``FFE_TAPS = 3``), unchanged since. The first full pass of both levels through routing and sign-off called for no RTL change: the misses it found lie in the clock trees, the repair and the bench, and are listed in ``signoff/pending``. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the line and branch coverage of at least 90% is held by CI.
+The RTL is frozen at the ``rtl/`` files of commit f2e5ec3 (``FFE_TAPS = 3``), unchanged since. The first full pass of both levels through routing and sign-off called for no RTL change: the misses it found lie in the clock trees, the repair and the bench, and are listed in ``signoff/pending``. The die outline read from the routed top (runs R1 to R4, unchanged between them) is 2196.144 x 83.970 um, 0.1844 mm2, and is fixed as a target from here on. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the line and branch coverage of at least 90% is held by CI.
