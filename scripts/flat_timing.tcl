@@ -56,13 +56,29 @@ report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fano
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/electrical.rpt
 report_clock_latency -include_internal_latency > $report_dir/clock_latency.rpt
 
-# Count the endpoints that miss
+# Count the endpoints that miss, and list them with their slack, and their count by the instance that holds them
+# (a tile copy, or "top" for the top's own cells and ports), in side_failing_endpoints.rpt
 proc missing_endpoints {side} {
   set count 0
+  set by_holder {}
+  set listing [open $::report_dir/${side}_failing_endpoints.rpt w]
   foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
                   -slack_max -0.0000001] {
     incr count
+    set pin [get_full_name [get_property $path endpoint]]
+    set holder top
+    if {[regexp {^([^/]+)/.*/} $pin -> first] && [get_cells -quiet $first] ne ""
+        && [get_property [get_cells $first] ref_name] eq "lane_tile"} {
+      set holder $first
+    }
+    dict incr by_holder $holder
+    puts $listing [format "%8.1f %s" [get_property $path slack] $pin]
   }
+  puts $listing "# failing endpoints by holder"
+  dict for {holder number} $by_holder {
+    puts $listing [format "# %6d %s" $number $holder]
+  }
+  close $listing
   return $count
 }
 
