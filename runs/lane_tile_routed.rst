@@ -95,3 +95,31 @@ The picture is T7's, whose geometry T8 keeps.
 - mutants: 26 of 30 caught (86.7%), the bar met; 7 survivors are listed for the bench
 
 The project's own checks on T8 (``make own-checks-lane_tile`` with the final stage's parasitics) pass: insertion 267.1 ps at SS (least 224.7 ps) with 42.4 ps of skew, and 172.5 ps (least 132.9 ps) with 39.6 ps at FF, in both modes; port registers within +29.4 ps (SS) and +23.4 ps (FF) of their mean; SLVT 1.6% of 35,127 cells; 99.2% of 2,951 flops behind clock gates, the 24 others ungated on ``clk``. The tile's tree is still 17 ps over the plan's 250 ps share at its latest register, an ungated one behind the delay buffers.
+
+Gate root buffers (experiment E1)
+---------------------------------
+
+The block's insertion from its pin misses 595 ps by 44 ps at SS (run R4 with T8), and the trunk is held by its wire (see the top's record), so E1 looks for the tile's share. T8's clock path to a gated register at SS reads: the tile's pin 11 ps, two root buffers 26 and 27 ps, the lane's clock gate (ICGx1, LVT) 24 ps, its tree's root buffer 30 ps and a branch buffer 36 ps, the register group's clock gate 39 ps, its root buffer 29 ps and a leaf buffer 35 ps: 259 ps, of which the two root buffers under the gates are 59 ps. The tree builder gives every gated net a tree of its own that starts at such a buffer, so each ICGx1 drives one buffer.
+
+``flow/lane_tile/collapse_gate_roots.tcl``, sourced by ``post_cts.tcl`` when ``TILE_COLLAPSE_GATE_ROOTS=1``, connects each such root buffer's loads to its gate, removes the buffer (68 in the tile) and gives the gate the SLVT cell that drives them (ICGx4 above six loads, else ICGx3). The port-register balance then took three buffers off the ungated registers' delay chain. E1 ran only the clock-tree stage, from the placed tile of the clean rebuild of T8 (``make lane_tile-cts`` with the setting, commit of this record), and judged it with the project's clock report on placement-estimated parasitics, after ``scripts/clock_vt_estimate.tcl`` had swapped the tree to SLVT and the remaining gates to LVT as the Vt stage does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (clock-tree stage, tree swapped to SLVT)
+     - Insertion at SS, latest and least
+     - Skew at SS
+     - At FF, latest and skew
+     - Port registers from their mean, SS
+   * - T8's flow
+     - 270.3 ps, 228.5 ps
+     - 41.9 ps
+     - 173.7 ps, 36.2 ps
+     - +27.4 ps
+   * - E1
+     - 243.5 ps, 197.8 ps
+     - 45.7 ps
+     - 151.8 ps, 25.7 ps
+     - -24.4 ps
+
+T8's routed tile read 267.1 ps and 172.5 ps, within 3 ps of this estimate for its flow. After E1's repair, setup stood at +14.3 ps and hold at +15.0 ps (T8's flow: +10.4 ps and +15.0 ps). E1's latest register is an ungated one behind the shortened delay chain, so a further buffer off that chain would bring the tile near its 250 ps share less some 15 ps. A first try that kept each gate's RVT flavor was slower than T8's flow (327.8 ps against 319.5 ps before the Vt swap). With E1 the block would sit near 612 ps, still over 595 ps, so the trunk has to gain too. E1 is not routed: the flow keeps the step off, and ``make signoff`` builds T8's tree.

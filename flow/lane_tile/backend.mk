@@ -12,6 +12,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/lane_tile/post_cts.tcl
 export TILE_TIMING_SDC = $(PROJECT_ROOT)/constraints/lane_tile_func.sdc
+# Experiment E1: 1 takes out the tree builder's root buffer under each clock gate (collapse_gate_roots.tcl)
+export TILE_COLLAPSE_GATE_ROOTS ?= 0
 
 # Timing repair margins
 # Hold inside a tile reads a few ps worse in flat timing than alone, so repair leaves 15 ps.

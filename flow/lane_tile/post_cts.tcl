@@ -12,6 +12,12 @@ puts "Lane tile clock tree: [llength [get_cells -hierarchical -filter {ref_name 
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Take out the root buffer under each clock gate, when asked (off by default; see the script)
+if {$::env(TILE_COLLAPSE_GATE_ROOTS)} {
+  source $::env(PROJECT_ROOT)/flow/lane_tile/collapse_gate_roots.tcl
+  estimate_parasitics -placement
+}
+
 # Swap the tree's root buffer to SLVT
 # The plan gives the tile's root buffer the fastest flavour, so that the insertion up to the first branch is short.
 set block [ord::get_db_block]
