@@ -99,9 +99,9 @@ The project's own checks on T8 (``make own-checks-lane_tile`` with the final sta
 Gate root buffers (experiment E1)
 ---------------------------------
 
-The block's insertion from its pin misses 595 ps by 44 ps at SS (run R4 with T8), and the trunk is held by its wire (see the top's record), so E1 looks for the tile's share. T8's clock path to a gated register at SS reads: the tile's pin 11 ps, two root buffers 26 and 27 ps, the lane's clock gate (ICGx1, LVT) 24 ps, its tree's root buffer 30 ps and a branch buffer 36 ps, the register group's clock gate 39 ps, its root buffer 29 ps and a leaf buffer 35 ps: 259 ps, of which the two root buffers under the gates are 59 ps. The tree builder gives every gated net a tree of its own that starts at such a buffer, so each ICGx1 drives one buffer.
+The block's insertion from its pin misses 595 ps by 44 ps at SS (run R4 with T8), and the trunk is held by its wire (see the top's record), so E1 looks for the tile's share. The clean rebuild of T8 (see section Clean rebuild) gives this clock path to a gated register at SS: the tile's pin 11 ps, two root buffers 26 and 27 ps, the lane's clock gate (ICGx1, LVT) 24 ps, its tree's root buffer 30 ps and a branch buffer 36 ps, the register group's clock gate 39 ps, its root buffer 29 ps and a leaf buffer 35 ps: 259 ps, of which the two root buffers under the gates are 59 ps. The tree builder gives every gated net a tree of its own that starts at such a buffer, so each ICGx1 drives one buffer.
 
-``flow/lane_tile/collapse_gate_roots.tcl``, sourced by ``post_cts.tcl`` when ``TILE_COLLAPSE_GATE_ROOTS=1``, connects each such root buffer's loads to its gate, removes the buffer (68 in the tile) and gives the gate the SLVT cell that drives them (ICGx4 above six loads, else ICGx3). The port-register balance then took three buffers off the ungated registers' delay chain. E1 ran only the clock-tree stage, from the placed tile of the clean rebuild of T8 (``make lane_tile-cts`` with the setting, commit of this record), and judged it with the project's clock report on placement-estimated parasitics, after ``scripts/clock_vt_estimate.tcl`` had swapped the tree to SLVT and the remaining gates to LVT as the Vt stage does:
+``flow/lane_tile/collapse_gate_roots.tcl``, sourced by ``post_cts.tcl`` when ``TILE_COLLAPSE_GATE_ROOTS=1``, connects each such root buffer's loads to its gate, removes the buffer (68 in the tile) and gives the gate the SLVT cell that drives them (ICGx4 above six loads, else ICGx3). The port-register balance then took three buffers off the ungated registers' delay chain. E1 ran only the clock-tree stage, from the placed tile of the clean rebuild of T8 (the command of ``make lane_tile-cts`` with ``TILE_COLLAPSE_GATE_ROOTS=1``, in a build folder of its own, at the commit of this record), and judged it with the project's clock report on placement-estimated parasitics, after ``scripts/clock_vt_estimate.tcl`` had swapped the tree to SLVT and the remaining gates to LVT as the Vt stage does:
 
 .. list-table::
    :header-rows: 1
