@@ -79,3 +79,53 @@ The picture is R4's routed top. The final stage's own report on R4 reads setup +
 R4's whole sign-off run (``signoff run signoff/jablonec_thp.toml -D layout=build/snapshots/R4 -j 8 --record``, out folder ``build/signoff/jablonec_thp_s4``) ended in ``SIGNOFF PASS jablonec_thp``, 29 checks passed: drc (2,484 s, no marker), lvs, ir, slack, electrical, levels and goals among them. Its row of ``runs/signoff.csv`` is recorded. The project's own checks on R4 with T8's tile still miss insertion: from the block pin at SS the flops sit at up to 638.7 ps (least 582.8 ps; trunk 371.6 ps, tile tree 267.1 ps), over 595 ps, with 55.9 ps of skew; at FF 461.1 ps and 51.8 ps pass, and the port registers of all tiles lie within 36.7 ps (SS) and 29.9 ps (FF) of their mean. Flat timing of R4 with T8 (each copy's parasitics) misses setup by 51.7 ps at SS on two endpoints in the functional mode and hold by 7.3 ps at FF on 504 endpoints; the shift-mode sessions were not run. Standard-cell power from the bench's workload is 4.4% of full load idle and 52.2% with eight lanes.
 
 The build folder that held R3's and R4's databases was lost with the machine at the end of that session; ``make signoff`` rebuilds them from the committed files.
+
+Clean rebuild (run R5) and the trunk's stages
+---------------------------------------------
+
+R5 is the top built by ``make signoff`` on a clean clone of commit 9e46445 (its checks part ran the ``mk/signoff.mk`` and ``scripts/flat_timing.tcl`` of commit e4edcd1, pulled into the clone while the layout was built; no layout input changed), around the tile of that same rebuild. With the flow of R4 it did not come out identical to R4: the final stage's report reads setup +24.3 ps and hold +7.6 ps (R4: +27.4 ps and +6.5 ps). R4 was built in a build folder that had seen earlier runs, and its thread count is not recorded, so the cause of the difference is not known. The README's figures now come from R5.
+
+``scripts/trunk_path.tcl`` follows R5's trunk at SS, with the final stage's parasitics, from the clock pin to the outermost tiles' clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (lane 0; lane 15 within 1.2 ps)
+     - Span before it
+     - Wire
+     - Cell
+     - Input slew
+   * - root, BUFx24 SLVT at the pin
+     -
+     - 7.0 ps
+     - 29.6 ps
+     - 21.6 ps
+   * - two repeaters, BUFx16f SLVT
+     - 188 um each
+     - 24.8, 27.1 ps
+     - 29.8, 30.1 ps
+     - 81.0, 85.0 ps
+   * - branch for eight tiles, BUFx24 SLVT
+     - 189 um
+     - 27.0 ps
+     - 38.6 ps
+     - 85.0 ps
+   * - repeater, BUFx16f SLVT
+     - 133 um
+     - 14.9 ps
+     - 26.3 ps
+     - 53.6 ps
+   * - branches for four and for two tiles, BUFx24 SLVT
+     - 133 um each
+     - 16.1, 15.3 ps
+     - 34.1, 33.1 ps
+     - 52.6, 54.3 ps
+   * - tile's clock pin
+     - about 67 um and the drop on M7
+     - 11.2 ps
+     -
+     - 42.0 ps
+
+Of the 365.0 ps to lane 0's pin, 221.6 ps are in the seven buffers and 143.4 ps in the wires, so the trunk is held by its cells as much as by its wire. The earlier reading of R2, that it was held by the wire, is wrong. Spans of about 130 to 190 um are near the best for these cells: with the measured cell delay of about 20 ps plus 0.053 ps a micron of span, and the wire's 0.38 r c L^2 on M6, the delay per micron is within 1% of its least over that range. The trunk cannot gain much by its spacing.
+
+The project's clock report on R5 shows the tiles' clock pins at 356.8 to 372.3 ps (late, with the derate), and the latest flop, at 639.4 ps, in lane 8. Lanes 8 to 11 sit about 15 ps after lanes 0, 1, 14 and 15, and lanes 4 to 7 about 8 ps after them. ``scripts/trunk_path.tcl`` reads lane 8's pin at 379.3 ps against lane 15's 363.8 ps: each of the three spans below the eight-tile branch takes 3.8 to 4.2 ps more wire delay toward lanes 8 to 11 than toward lanes 12 to 15, although the routed spans have the same length, all on M6 under the trunk's rule (133 and 266 um, read from the database). In the final stage's parasitics the spans toward lanes 8 to 11 run beside the trunk's own eastward spans from the root, which cover the same stretch of the channel, and couple to them (8.1 and 8.2 fF against 2.9 fF on the spans toward lanes 12 to 15), but their total capacitance is only about 1 fF higher, which does not explain 4 ps a span; the cause is not yet found. On the west side the top's register feed (``clock_top_feed``, a BUFx24 like the branch buffers) hangs on the net of the branch buffer for lanes 4 to 7, which then drives three BUFx24 inputs against its twins' two; lane 7's pin reads 371.5 ps against lane 0's 365.0 ps. Bringing lanes 4 to 11 to the outer lanes' arrival (a smaller feed cell, and more room beside the inner spans) would take some 15 ps off the block's insertion.
