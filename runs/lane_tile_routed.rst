@@ -96,10 +96,15 @@ The picture is T7's, whose geometry T8 keeps.
 
 The project's own checks on T8 (``make own-checks-lane_tile`` with the final stage's parasitics) pass: insertion 267.1 ps at SS (least 224.7 ps) with 42.4 ps of skew, and 172.5 ps (least 132.9 ps) with 39.6 ps at FF, in both modes; port registers within +29.4 ps (SS) and +23.4 ps (FF) of their mean; SLVT 1.6% of 35,127 cells; 99.2% of 2,951 flops behind clock gates, the 24 others ungated on ``clk``. The tile's tree is still 17 ps over the plan's 250 ps share at its latest register, an ungated one behind the delay buffers.
 
+Clean rebuild
+-------------
+
+``make signoff`` on a clean clone of commit 9e46445 rebuilt the tile from synthesis to GDS (about 1 hour 50 minutes at six threads, detailed routing about an hour of it) and ran its sign-off (``signoff run signoff/lane_tile.toml -j 4``, 41 minutes beside the top's run). It ended in ``SIGNOFF PASS lane_tile`` with 27 checks passed, record among them, and the same figures as T8: setup +14.8 ps, hold +11.5 ps, 10.195 mW, 30,729 synthesized cells, 192.0 mm of wire. The project's own checks on it pass as on T8 (267.1 ps and 42.4 ps at SS). The rebuilt tile is T8.
+
 Gate root buffers (experiment E1)
 ---------------------------------
 
-The block's insertion from its pin misses 595 ps by 44 ps at SS (run R4 with T8), and the trunk is held by its wire (see the top's record), so E1 looks for the tile's share. The clean rebuild of T8 (see section Clean rebuild) gives this clock path to a gated register at SS: the tile's pin 11 ps, two root buffers 26 and 27 ps, the lane's clock gate (ICGx1, LVT) 24 ps, its tree's root buffer 30 ps and a branch buffer 36 ps, the register group's clock gate 39 ps, its root buffer 29 ps and a leaf buffer 35 ps: 259 ps, of which the two root buffers under the gates are 59 ps. The tree builder gives every gated net a tree of its own that starts at such a buffer, so each ICGx1 drives one buffer.
+The block's insertion from its pin misses 595 ps by 44 ps at SS (run R4 with T8), and the trunk's spans are near their best for its cells (see the top's record, section Clean rebuild), so E1 looks for the tile's share. The clean rebuild of T8 (see section Clean rebuild) gives this clock path to a gated register at SS: the tile's pin 11 ps, two root buffers 26 and 27 ps, the lane's clock gate (ICGx1, LVT) 24 ps, its tree's root buffer 30 ps and a branch buffer 36 ps, the register group's clock gate 39 ps, its root buffer 29 ps and a leaf buffer 35 ps: 259 ps, of which the two root buffers under the gates are 59 ps. The tree builder gives every gated net a tree of its own that starts at such a buffer, so each ICGx1 drives one buffer.
 
 ``flow/lane_tile/collapse_gate_roots.tcl``, sourced by ``post_cts.tcl`` when ``TILE_COLLAPSE_GATE_ROOTS=1``, connects each such root buffer's loads to its gate, removes the buffer (68 in the tile) and gives the gate the SLVT cell that drives them (ICGx4 above six loads, else ICGx3). The port-register balance then took three buffers off the ungated registers' delay chain. E1 ran only the clock-tree stage, from the placed tile of the clean rebuild of T8 (the command of ``make lane_tile-cts`` with ``TILE_COLLAPSE_GATE_ROOTS=1``, in a build folder of its own, at the commit of this record), and judged it with the project's clock report on placement-estimated parasitics, after ``scripts/clock_vt_estimate.tcl`` had swapped the tree to SLVT and the remaining gates to LVT as the Vt stage does:
 
