@@ -4,17 +4,20 @@
 # target fails when any part fails outright; signoff's OPEN (every miss listed as pending) counts as a miss that
 # is written down, not as a failure.
 #
-# Once both levels are built, three lanes run side by side, each on cores of its own: the tile's sign-off run
-# (SIGNOFF_TILE_THREADS), the top's (SIGNOFF_TOP_THREADS, most of it drc), and the project's scripts one after the
-# other (three threads each). Each lane writes its verdicts to a file of its own, and the summary joins them in a
-# fixed order, so a part that did not finish shows as FAIL.
+# Once both levels are built, two lanes run side by side: the sign-off runs, the tile's (SIGNOFF_TILE_THREADS) and
+# then the top's (SIGNOFF_TOP_THREADS, most of it drc), and the project's scripts one after the other (three threads
+# each). The top's run must follow the tile's: its levels check needs the tile's run under build/signoff to have
+# passed on the same GDS, and it counts each tile copy with that run's power. Run side by side with the tile's
+# (commit e9d5dd1), the top's run found no finished tile run and failed levels and record. Each part writes its
+# verdicts to a file of its own, and the summary joins them in a fixed order, so a part that did not finish shows
+# as FAIL.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_TILE_THREADS := 4
 SIGNOFF_TOP_THREADS := 8
 SIGNOFF_SCRIPT_PARTS := own-checks-lane_tile own-checks-jablonec_thp scan-shift power-report flat-timing
 SIGNOFF_VERDICTS := $(foreach part,lane_tile jablonec_thp scripts,build/signoff/verdict-$(part).txt)
 
-.PHONY: signoff signoff-layout signoff-checks signoff-run-lane_tile signoff-run-jablonec_thp signoff-scripts
+.PHONY: signoff signoff-layout signoff-checks signoff-runs signoff-run-lane_tile signoff-run-jablonec_thp signoff-scripts
 
 signoff:
 	$(MAKE) --no-print-directory signoff-layout
@@ -29,12 +32,17 @@ signoff-layout:
 signoff-checks:
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_VERDICTS)
-	-$(MAKE) --no-print-directory -j3 signoff-run-lane_tile signoff-run-jablonec_thp signoff-scripts
+	-$(MAKE) --no-print-directory -j2 signoff-runs signoff-scripts
 	@for verdicts in $(SIGNOFF_VERDICTS); do \
 	  if [ -s $$verdicts ]; then cat $$verdicts; else echo "FAIL $$verdicts missing: its part did not finish"; fi; \
 	done > $(SIGNOFF_SUMMARY)
 	@echo "Sign-off summary:"; cat $(SIGNOFF_SUMMARY)
 	@! grep -qE '^(FAIL|SIGNOFF (FAIL|ERROR))' $(SIGNOFF_SUMMARY)
+
+# The sign-off runs, the tile's first
+signoff-runs:
+	-$(MAKE) --no-print-directory signoff-run-lane_tile
+	-$(MAKE) --no-print-directory signoff-run-jablonec_thp
 
 # One level's sign-off run; the verdict is signoff's last verdict line
 signoff-run-lane_tile signoff-run-jablonec_thp: signoff-run-%:
