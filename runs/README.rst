@@ -160,5 +160,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 4,274 synthesized
      - die 2196.1 x 84.0
      - Top routed to GDS, first pass
+   * - R5
+     - R4's flow rebuilt by ``make signoff`` from a clean checkout, around the rebuilt T8
+     - GDS, sign-off TOP_STAGE
+     - +25.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,274 synthesized
+     - die 2196.1 x 84.0
+     - Top routed to GDS, first pass
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.

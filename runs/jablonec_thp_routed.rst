@@ -85,6 +85,31 @@ Clean rebuild (run R5) and the trunk's stages
 
 R5 is the top built by ``make signoff`` on a clean clone of commit 9e46445 (its checks part ran the ``mk/signoff.mk`` and ``scripts/flat_timing.tcl`` of commit e4edcd1, pulled into the clone while the layout was built; no layout input changed), around the tile of that same rebuild. With the flow of R4 it did not come out identical to R4: the final stage's report reads setup +24.3 ps and hold +7.6 ps (R4: +27.4 ps and +6.5 ps). R4 was built in a build folder that had seen earlier runs, and its thread count is not recorded, so the cause of the difference is not known. The README's figures now come from R5.
 
+The checks part first ran the tile's and the top's sign-off runs side by side. The top's run (``signoff run signoff/jablonec_thp.toml -j 8``) then failed two checks: levels, because no finished run of the tile's own had judged the tile's GDS (the tile's run was still going), and record, because without that run the tiles' power was left out (27.5 mW against R4's recorded 190.6 mW). Its other 28 checks passed, drc and lvs among them, with setup +25.3 ps and hold +7.6 ps. ``mk/signoff.mk`` now runs the tile's run first, and the top's run was repeated alone on the same layout once the tile's had passed (``make signoff-run-jablonec_thp``): TOP_RERUN
+
+The project's scripts on R5 with T8: the clock report fails insertion at SS, 639.4 ps at lane 8's ``cap_out_valid`` register (least 581.5 ps) with 57.9 ps of skew, and passes FF (464.3 ps, 56.4 ps), the ring clock (72.8 ps) and the port-register spread (+37.9 ps at SS, +31.0 ps at FF, limit 45 ps); SLVT is 1.8% of the top's 19,102 cells and 1.6% of the block's 581,134; 98.1% of the block's 48,396 flops sit behind clock gates; the floorplan check passes (channels 10.764 to 11.844 um); the scan shift passes at both levels. Standard-cell power from the bench's workload at typical is 379.7 mW at full load, 198.0 mW with eight lanes (52.1%) and 16.6 mW idle (4.4%), with 9.3 mW of SRAMs apart (43 minutes). Flat timing (7 to 8 minutes and up to 7.1 GB a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+   * - functional, SS
+     - -42.9 ps, 2 endpoints (TNS -72.5 ps)
+     - +27.8 ps
+   * - functional, FF
+     - +218.3 ps
+     - -9.6 ps, 678 endpoints (TNS -2,090 ps)
+   * - shift, SS
+     - +692.1 ps
+     - +29.6 ps
+   * - shift, FF
+     - +791.4 ps
+     - +7.6 ps
+
+The two setup endpoints are the SI pins of the first scan flops of lanes 15 and 0, from ``scan_in[5]`` and ``scan_in[1]``, which cross half the row; the functional mode holds ``scan_en`` at 0, and the shift mode, in which the paths carry data, meets them. The 678 hold endpoints all lie in lanes 4 to 11: 674 ``u_stage_1`` registers, which take the PCS data, and ``u_apply.tag[1]`` of lanes 8 to 11 (-2.1 to -3.9 ps); 167, 142, 124 and 130 in lanes 8 to 11, and 42, 39, 23 and 11 in lanes 4 to 7. The PCS inputs' minimum delay counts from the mean clock arrival at the block's port registers, and these tiles' clocks arrive late against it (lane 8's worst register at 444.0 ps against a mean of 385.2 ps at FF, with the derate). They follow the trunk's imbalance read below.
+
 ``scripts/trunk_path.tcl`` follows R5's trunk at SS, with the final stage's parasitics, from the clock pin to the outermost tiles' clock pins:
 
 .. list-table::
@@ -128,4 +153,4 @@ R5 is the top built by ``make signoff`` on a clean clone of commit 9e46445 (its 
 
 Of the 365.0 ps to lane 0's pin, 221.6 ps are in the seven buffers and 143.4 ps in the wires, so the trunk is held by its cells as much as by its wire. The earlier reading of R2, that it was held by the wire, is wrong. Spans of about 130 to 190 um are near the best for these cells: with the measured cell delay of about 20 ps plus 0.053 ps a micron of span, and the wire's 0.38 r c L^2 on M6, the delay per micron is within 1% of its least over that range. The trunk cannot gain much by its spacing.
 
-The project's clock report on R5 shows the tiles' clock pins at 356.8 to 372.3 ps (late, with the derate), and the latest flop, at 639.4 ps, in lane 8. Lanes 8 to 11 sit about 15 ps after lanes 0, 1, 14 and 15, and lanes 4 to 7 about 8 ps after them. ``scripts/trunk_path.tcl`` reads lane 8's pin at 379.3 ps against lane 15's 363.8 ps: each of the three spans below the eight-tile branch takes 3.8 to 4.2 ps more wire delay toward lanes 8 to 11 than toward lanes 12 to 15, although the routed spans have the same length, all on M6 under the trunk's rule (133 and 266 um, read from the database). In the final stage's parasitics the spans toward lanes 8 to 11 run beside the trunk's own eastward spans from the root, which cover the same stretch of the channel, and couple to them (8.1 and 8.2 fF against 2.9 fF on the spans toward lanes 12 to 15), but their total capacitance is only about 1 fF higher, which does not explain 4 ps a span; the cause is not yet found. On the west side the top's register feed (``clock_top_feed``, a BUFx24 like the branch buffers) hangs on the net of the branch buffer for lanes 4 to 7, which then drives three BUFx24 inputs against its twins' two; lane 7's pin reads 371.5 ps against lane 0's 365.0 ps. Bringing lanes 4 to 11 to the outer lanes' arrival (a smaller feed cell, and more room beside the inner spans) would take some 15 ps off the block's insertion.
+The project's clock report on R5 shows the tiles' clock pins at 356.8 to 372.3 ps (late, with the derate), and the latest flop, at 639.4 ps, in lane 8. Lanes 8 to 11 sit about 15 ps after lanes 0, 1, 14 and 15, and lanes 4 to 7 about 8 ps after them. ``scripts/trunk_path.tcl`` reads lane 8's pin at 379.3 ps against lane 15's 363.8 ps: each of the three spans below the eight-tile branch takes 3.8 to 4.2 ps more wire delay toward lanes 8 to 11 than toward lanes 12 to 15, although the routed spans have the same length, all on M6 under the trunk's rule (133 and 266 um, read from the database). In the final stage's parasitics the spans toward lanes 8 to 11 run beside the trunk's own eastward spans from the root, which cover the same stretch of the channel, and couple to them (8.1 and 8.2 fF against 2.9 fF on the spans toward lanes 12 to 15), but their total capacitance is only about 1 fF (about 9%) higher and their resistance from driver to load within 2% of their twins' (1,764 against 1,733 ohm on the first span), which does not explain 4 ps a span; the cause is not yet found. On the west side the top's register feed (``clock_top_feed``, a BUFx24 like the branch buffers) hangs on the net of the branch buffer for lanes 4 to 7, which then drives three BUFx24 inputs against its twins' two; lane 7's pin reads 371.5 ps against lane 0's 365.0 ps. Bringing lanes 4 to 11 to the outer lanes' arrival (a smaller feed cell, and more room beside the inner spans) would take some 15 ps off the block's insertion.
