@@ -133,7 +133,7 @@ Clocking
    * - Share
      - Figure
    * - trunk, block pin to tile clock pin
-     - 300 ps (measured 356.8 to 372.3 ps at the tile clock pins by the project's own report, run R5; 363.8 to 379.3 ps stage by stage without the derate)
+     - 300 ps (measured 356.8 to 372.3 ps at the tile clock pins by the project's own report, run R5; 363.8 to 379.3 ps at lanes 15, 0, 7 and 8 by ``scripts/trunk_path.tcl`` on the final stage's parasitics)
    * - tile tree, clock pin to flop, two gate levels
      - 250 ps (measured 313.7 ps at the latest flop with the tree builder's LVT tree, run T7, and 267.1 ps after the Vt stage, run T8)
    * - held back

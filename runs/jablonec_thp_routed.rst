@@ -108,7 +108,7 @@ The project's scripts on R5 with T8: the clock report fails insertion at SS, 639
      - +791.4 ps
      - +7.6 ps
 
-The two setup endpoints are the SI pins of the first scan flops of lanes 15 and 0, from ``scan_in[5]`` and ``scan_in[1]``, which cross half the row; the functional mode holds ``scan_en`` at 0, and the shift mode, in which the paths carry data, meets them. The 678 hold endpoints all lie in lanes 4 to 11: 674 ``u_stage_1`` registers, which take the PCS data, and ``u_apply.tag[1]`` of lanes 8 to 11 (-2.1 to -3.9 ps); 167, 142, 124 and 130 in lanes 8 to 11, and 42, 39, 23 and 11 in lanes 4 to 7. The PCS inputs' minimum delay counts from the mean clock arrival at the block's port registers, and these tiles' clocks arrive late against it (lane 8's worst register at 444.0 ps against a mean of 385.2 ps at FF, with the derate). They follow the trunk's imbalance read below.
+The two setup endpoints are the SI pins of the first scan flops of lanes 15 and 0, from ``scan_in[5]`` and ``scan_in[1]``, which cross half the row; the functional mode holds ``scan_en`` at 0, and the shift mode, in which the paths carry data, meets them. The 678 hold endpoints all lie in lanes 4 to 11: 674 ``u_stage_1`` registers, which take the PCS data, and ``u_apply.tag[1]`` of lanes 8 to 11 (-2.1 to -3.9 ps); 167, 142, 124 and 130 in lanes 8 to 11, and 42, 39, 23 and 11 in lanes 4 to 7. The PCS inputs' minimum delay counts from the mean clock arrival at the block's port registers, and these tiles' clocks arrive late against it (lane 8's worst register at 444.0 ps against a mean of 385.2 ps in the FF hold check). They follow the trunk's imbalance read below.
 
 ``scripts/trunk_path.tcl`` follows R5's trunk at SS, with the final stage's parasitics, from the clock pin to the outermost tiles' clock pins:
 
@@ -153,4 +153,4 @@ The two setup endpoints are the SI pins of the first scan flops of lanes 15 and 
 
 Of the 365.0 ps to lane 0's pin, 221.6 ps are in the seven buffers and 143.4 ps in the wires, so the trunk is held by its cells as much as by its wire. The earlier reading of R2, that it was held by the wire, is wrong. Spans of about 130 to 190 um are near the best for these cells: with the measured cell delay of about 20 ps plus 0.053 ps a micron of span, and the wire's 0.38 r c L^2 on M6, the delay per micron is within 1% of its least over that range. The trunk cannot gain much by its spacing.
 
-The project's clock report on R5 shows the tiles' clock pins at 356.8 to 372.3 ps (late, with the derate), and the latest flop, at 639.4 ps, in lane 8. Lanes 8 to 11 sit about 15 ps after lanes 0, 1, 14 and 15, and lanes 4 to 7 about 8 ps after them. ``scripts/trunk_path.tcl`` reads lane 8's pin at 379.3 ps against lane 15's 363.8 ps: each of the three spans below the eight-tile branch takes 3.8 to 4.2 ps more wire delay toward lanes 8 to 11 than toward lanes 12 to 15, although the routed spans have the same length, all on M6 under the trunk's rule (133 and 266 um, read from the database). In the final stage's parasitics the spans toward lanes 8 to 11 run beside the trunk's own eastward spans from the root, which cover the same stretch of the channel, and couple to them (8.1 and 8.2 fF against 2.9 fF on the spans toward lanes 12 to 15), but their total capacitance is only about 1 fF (about 9%) higher and their resistance from driver to load within 2% of their twins' (1,764 against 1,733 ohm on the first span), which does not explain 4 ps a span; the cause is not yet found. On the west side the top's register feed (``clock_top_feed``, a BUFx24 like the branch buffers) hangs on the net of the branch buffer for lanes 4 to 7, which then drives three BUFx24 inputs against its twins' two; lane 7's pin reads 371.5 ps against lane 0's 365.0 ps. Bringing lanes 4 to 11 to the outer lanes' arrival (a smaller feed cell, and more room beside the inner spans) would take some 15 ps off the block's insertion.
+The project's clock report on R5 shows the tiles' clock pins at 356.8 to 372.3 ps (late arrival, on the parasitics that the report extracts itself), and the latest flop, at 639.4 ps, in lane 8. Lanes 8 to 11 sit about 15 ps after lanes 0, 1, 14 and 15, and lanes 4 to 7 about 8 ps after them. ``scripts/trunk_path.tcl`` reads lane 8's pin at 379.3 ps against lane 15's 363.8 ps: each of the three spans below the eight-tile branch takes 3.8 to 4.2 ps more wire delay toward lanes 8 to 11 than toward lanes 12 to 15, although the routed spans have the same length, all on M6 under the trunk's rule (133 and 266 um, read from the database). In the final stage's parasitics the spans toward lanes 8 to 11 run beside the trunk's own eastward spans from the root, which cover the same stretch of the channel, and couple to them (8.1 and 8.2 fF against 2.9 fF on the spans toward lanes 12 to 15), but their total capacitance is only about 1 fF (about 9%) higher and their resistance from driver to load within 2% of their twins' (1,764 against 1,733 ohm on the first span), which does not explain 4 ps a span; the cause is not yet found. On the west side the top's register feed (``clock_top_feed``, a BUFx24 like the branch buffers) hangs on the net of the branch buffer for lanes 4 to 7, which then drives three BUFx24 inputs against its twins' two; lane 7's pin reads 371.5 ps against lane 0's 365.0 ps. Bringing lanes 4 to 11 to the outer lanes' arrival (a smaller feed cell, and more room beside the inner spans) would take some 15 ps off the block's insertion.
