@@ -162,7 +162,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - Top routed to GDS, first pass
    * - R5
      - R4's flow rebuilt by ``make signoff`` from a clean checkout, around the rebuilt T8
-     - GDS, sign-off TOP_STAGE
+     - GDS, ``SIGNOFF PASS``
      - +25.3
      - 0
      - +7.6

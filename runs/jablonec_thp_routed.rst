@@ -85,7 +85,7 @@ Clean rebuild (run R5) and the trunk's stages
 
 R5 is the top built by ``make signoff`` on a clean clone of commit 9e46445 (its checks part ran the ``mk/signoff.mk`` and ``scripts/flat_timing.tcl`` of commit e4edcd1, pulled into the clone while the layout was built; no layout input changed), around the tile of that same rebuild. With the flow of R4 it did not come out identical to R4: the final stage's report reads setup +24.3 ps and hold +7.6 ps (R4: +27.4 ps and +6.5 ps). R4 was built in a build folder that had seen earlier runs, and its thread count is not recorded, so the cause of the difference is not known. The README's figures now come from R5.
 
-The checks part first ran the tile's and the top's sign-off runs side by side. The top's run (``signoff run signoff/jablonec_thp.toml -j 8``) then failed two checks: levels, because no finished run of the tile's own had judged the tile's GDS (the tile's run was still going), and record, because without that run the tiles' power was left out (27.5 mW against R4's recorded 190.6 mW). Its other 28 checks passed, drc and lvs among them, with setup +25.3 ps and hold +7.6 ps. ``mk/signoff.mk`` now runs the tile's run first, and the top's run was repeated alone on the same layout once the tile's had passed (``make signoff-run-jablonec_thp``): TOP_RERUN
+The checks part first ran the tile's and the top's sign-off runs side by side. The top's run (``signoff run signoff/jablonec_thp.toml -j 8``) then failed two checks: levels, because no finished run of the tile's own had judged the tile's GDS (the tile's run was still going), and record, because without that run the tiles' power was left out (27.5 mW against R4's recorded 190.6 mW). Its other 28 checks passed, drc and lvs among them, with setup +25.3 ps and hold +7.6 ps. ``mk/signoff.mk`` now runs the tile's run first, and the top's run was repeated alone on the same layout once the tile's had passed (``make signoff-run-jablonec_thp``, 53 minutes, drc 3,169 s of it): ``SIGNOFF PASS jablonec_thp``, 30 checks passed, with setup +25.3 ps at SS, hold +7.6 ps, IR drop 1.46%, 190.59 mW on sign-off's workload (R4's record 190.62 mW), 248.7 mm of wire and 29 of 30 mutants caught. Its record check passed against R4's row of ``runs/signoff.csv``, which stays. The verdict lines of both levels' runs, the summary and the flat sessions are in ``runs/r5_signoff_excerpt.txt``.
 
 The project's scripts on R5 with T8: the clock report fails insertion at SS, 639.4 ps at lane 8's ``cap_out_valid`` register (least 581.5 ps) with 57.9 ps of skew, and passes FF (464.3 ps, 56.4 ps), the ring clock (72.8 ps) and the port-register spread (+37.9 ps at SS, +31.0 ps at FF, limit 45 ps); SLVT is 1.8% of the top's 19,102 cells and 1.6% of the block's 581,134; 98.1% of the block's 48,396 flops sit behind clock gates; the floorplan check passes (channels 10.764 to 11.844 um); the scan shift passes at both levels. Standard-cell power from the bench's workload at typical is 379.7 mW at full load, 198.0 mW with eight lanes (52.1%) and 16.6 mW idle (4.4%), with 9.3 mW of SRAMs apart (43 minutes). Flat timing (7 to 8 minutes and up to 7.1 GB a session):
 
