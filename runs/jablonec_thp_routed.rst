@@ -1,5 +1,5 @@
-Top routed to GDS, first pass (runs R1 to R4)
-============================================
+Top routed to GDS, first pass (runs R1 to R5)
+=============================================
 
 R1 is the top's first pass through its clock trunk and tree, routing, fill and GDS (``make jablonec_thp-final``), around the views of the routed tile of run T5 (``make jablonec_thp-tile-views``: abstract and slow, typical and fast Liberty, each corner in its own session, from the tile's constraints without a driving cell). The flow files under ``flow/jablonec_thp`` committed with this record are those of the top run that followed R1; R1 itself ran an earlier state of them. The RTL is that of commit f2e5ec3.
 
