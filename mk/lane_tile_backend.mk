@@ -6,7 +6,7 @@ TILE_BACK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TI
 
 TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/lane_tile/pre_cts.tcl \
   flow/lane_tile/post_cts.tcl flow/lane_tile/balance_port_registers.tcl flow/lane_tile/collapse_gate_roots.tcl \
-  constraints/lane_tile_func.sdc
+  flow/lane_tile/collapse_clock_root.tcl   constraints/lane_tile_func.sdc
 TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG)
 TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/lane_tile/eco.tcl \
   constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
@@ -23,7 +23,7 @@ lane_tile-vt: $(TILE_BUILD)/vt.done
 lane_tile-final: $(TILE_BUILD)/final.done
 
 $(TILE_BUILD)/cts.hash: $(TILE_BUILD)/gate.done FORCE
-	$(call stamp,$(TILE_CTS_INPUTS),$(TILE_PLACE_DONT_USE) collapse=$(TILE_COLLAPSE_GATE_ROOTS))
+	$(call stamp,$(TILE_CTS_INPUTS),$(TILE_PLACE_DONT_USE) collapse=$(TILE_COLLAPSE_GATE_ROOTS) root=$(TILE_COLLAPSE_CLOCK_ROOT))
 
 $(TILE_BUILD)/route.hash: $(TILE_BUILD)/cts.done FORCE
 	$(call stamp,$(TILE_ROUTE_INPUTS),)

@@ -12,9 +12,15 @@ puts "Lane tile clock tree: [llength [get_cells -hierarchical -filter {ref_name 
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Take out the root buffer under each clock gate, when asked (off by default; see the script)
+# Take out the root buffer under each clock gate, when asked (see the script)
 if {$::env(TILE_COLLAPSE_GATE_ROOTS)} {
   source $::env(PROJECT_ROOT)/flow/lane_tile/collapse_gate_roots.tcl
+  estimate_parasitics -placement
+}
+
+# Take out the root levels on the clock port, when asked (see the script)
+if {$::env(TILE_COLLAPSE_CLOCK_ROOT)} {
+  source $::env(PROJECT_ROOT)/flow/lane_tile/collapse_clock_root.tcl
   estimate_parasitics -placement
 }
 
