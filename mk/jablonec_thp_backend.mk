@@ -30,7 +30,7 @@ jablonec_thp-vt: $(TOP_BUILD)/vt.done
 jablonec_thp-final: $(TOP_BUILD)/final.done
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/gate.done FORCE
-	$(call stamp,$(TOP_CTS_INPUTS),$(TOP_PLACE_DONT_USE))
+	$(call stamp,$(TOP_CTS_INPUTS),$(TOP_PLACE_DONT_USE) shift=$(TOP_TRUNK_SHIFT))
 
 $(TOP_BUILD)/grt.hash: $(TOP_BUILD)/cts.done FORCE
 	$(call stamp,$(TOP_GRT_INPUTS),$(TOP_PLACE_DONT_USE))

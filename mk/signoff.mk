@@ -13,6 +13,9 @@
 # as FAIL.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 SIGNOFF_TILE_THREADS := 4
+# Extra options of a level's sign-off run: after a change that moves its figures, SIGNOFF_ARGS=--record renews that
+# level's rows of runs/signoff.csv, to be committed (CI can't record)
+SIGNOFF_ARGS :=
 SIGNOFF_TOP_THREADS := 8
 SIGNOFF_SCRIPT_PARTS := own-checks-lane_tile own-checks-jablonec_thp scan-shift power-report flat-timing
 SIGNOFF_VERDICTS := $(foreach part,lane_tile jablonec_thp scripts,build/signoff/verdict-$(part).txt)
@@ -48,7 +51,7 @@ signoff-runs:
 signoff-run-lane_tile signoff-run-jablonec_thp: signoff-run-%:
 	@mkdir -p build/signoff
 	@echo "signoff: $*"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_$(if $(filter lane_tile,$*),TILE,TOP)_THREADS) --out build/signoff/$* \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_$(if $(filter lane_tile,$*),TILE,TOP)_THREADS) --out build/signoff/$* $(SIGNOFF_ARGS) \
 	  > build/signoff/$*.log 2>&1 || true; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$*.log | tail -1 || true); \
 	echo "$${verdict:-SIGNOFF ERROR (no verdict line)} signoff $*" > build/signoff/verdict-$*.txt; \

@@ -14,6 +14,15 @@ export POST_CTS_TCL = $(BACKEND_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The repair reads the flow constraints: the functional mode's with the scan enable free and the scan ports held to
 # shift mode's hold budget, so shift paths get hold repair too.
+# Each branch point of the trunk moves toward the buffer that drives it by the distance given here in um for its
+# branch (clock_trunk.tcl): w and e are the two eight-tile branches, ww, we, ew and ee the four-tile ones. In the
+# routed trunk every span that runs back toward its driver, beside the span that came out, took 2 to 5 ps more
+# than its twin, so the lanes behind such spans reached their pins late. Experiments E3 (no move) and E4 (w 15,
+# e 40) on the same placement: lanes 8 to 11 moved from 380.4-381.5 ps to 355.3-358.7 ps and lanes 4 to 7 from
+# 369.5-374.8 to 357.6-362.9, and the latest pin from 381.5 to 367.6 ps, now at lanes 2 and 3, whose four-tile
+# branch sends them back toward its driver (3.3 ps after lanes 0 and 1), as do lanes 4-5, 10-11 and 12-13 in
+# theirs. Moving the four-tile branches by 8 um is set to take that back (runs/jablonec_thp_routed.rst).
+export TOP_TRUNK_SHIFT ?= w 15 e 40 ww 8 we 8 ew 8 ee 8
 export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/jablonec_thp_flow.sdc
 export TILE_VIEWS
 

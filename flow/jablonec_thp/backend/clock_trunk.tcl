@@ -1,8 +1,9 @@
 # JABLONEC-THP clock trunk
 
 # The core clock enters at the middle of the top region's north edge. A binary tree in the north channel carries it
-# to the sixteen tiles' clock pins, branching at the centre of each group of tiles, so that every tile sees the same
-# wire length and the same number of buffers. The top's own registers hang on a tap net of their own, on which the
+# to the sixteen tiles' clock pins, branching near the centre of each group of tiles, so that every tile sees the
+# same number of buffers and nearly the same wire length; the branch points move off the centres by measured
+# distances (see below), so that the tiles see the same delay. The top's own registers hang on a tap net of their own, on which the
 # tree builder grows their tree. The SRAMs' clock pins are taken off here and joined to that tree in post_cts.tcl.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -16,6 +17,7 @@ set ::clock_repeat_distance 200.0
 set ::clock_branch_cell BUFx24_ASAP7_75t_SL
 set ::clock_repeater_cell BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
+set feed_cell BUFx4_ASAP7_75t_SL
 
 # Find the clock port, the tiles' clock pins and the other sinks
 set clock_port [$block findBTerm clk]
@@ -77,6 +79,10 @@ proc add_clock_buffer {name cell x y input_net} {
 proc add_branch {input_net from_x y leaves name} {
   set xs [lmap leaf $leaves {lindex $leaf 0}]
   set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  if {[dict exists $::clock_branch_shift $name]} {
+    set shift [dict get $::clock_branch_shift $name]
+    set centre [expr {$centre + ($from_x < $centre ? -$shift : $shift)}]
+  }
   set length [expr {abs($centre - $from_x)}]
   set spans [expr {max(1, int(ceil($length / $::clock_repeat_distance - 1e-6)))}]
   set net $input_net
@@ -99,6 +105,20 @@ proc add_branch {input_net from_x y leaves name} {
   add_branch $net $centre $y [lrange $leaves $half end] ${name}e
 }
 
+# Move branch points toward their drivers
+# In the routed trunks of runs R4 and R5 and of experiment E3, each span that runs back toward the buffer that
+# drives it, beside the span that came out from that buffer, took 2 to 5 ps more than its twin that runs on
+# toward the row's end, so lanes 4 to 11, behind such spans at the eight-tile level, reached their pins up to
+# 14 ps after the outer lanes (runs/jablonec_thp_routed.rst, sections Clean rebuild and Trunk balance). Moving a
+# branch point toward its driver shortens the span into it and the span that runs back, and lengthens only the
+# one that runs on, so the lanes behind the returning span gain on the others. TOP_TRUNK_SHIFT gives the move in um
+# for each branch by name (w and e at eight tiles, ww, we, ew and ee at four); a branch left out stays centred.
+set ::clock_branch_shift {w 0 e 0}
+if {[info exists ::env(TOP_TRUNK_SHIFT)]} {
+  set ::clock_branch_shift $::env(TOP_TRUNK_SHIFT)
+}
+puts "Clock trunk: branch points moved toward their drivers by $::clock_branch_shift um"
+
 # Build the root and the two halves of the row
 set ::clock_pairs {}
 set root_net [add_clock_buffer clock_trunk_root $::clock_branch_cell $root_x $trunk_y $clock_net]
@@ -106,15 +126,18 @@ add_branch $root_net $root_x $trunk_y [lrange $leaves 0 7] w
 add_branch $root_net $root_x $trunk_y [lrange $leaves 8 15] e
 
 # Build the feed of the top's own registers
-# It leaves the trunk where the branch buffer of the pair of tiles next to the top region does, through a buffer
-# of the same cell, so that the registers' clock crosses the same wire and buffers as the tiles' clock and tracks
-# it from corner to corner. A buffer in the top region drives the tap net, on which the tree builder grows the
-# registers' tree, and post_cts.tcl puts delay ahead of it until the registers meet the tiles' registers.
+# It leaves the trunk where the branch buffer of the pair of tiles next to the top region does, so that the
+# registers' clock crosses the same wire and buffers as the tiles' clock and tracks it from corner to corner. A
+# buffer in the top region drives the tap net, on which the tree builder grows the registers' tree, and
+# post_cts.tcl puts delay ahead of it until the registers meet the tiles' registers.
+# The feed is the smallest SLVT buffer that drives the span to the tap: a BUFx24 there (runs R4 and R5) loaded the
+# branch of lanes 4 to 7 with a third BUFx24 input (2.3 fF against 0.54 fF for a BUFx4), and those lanes' clock
+# pins read about 7 ps after lane 0's. The delay that post_cts.tcl adds ahead of the tap absorbs the slower feed.
 set inner_pair [lindex [lsort -real -index 0 [lmap pair $::clock_pairs {
   list [expr {abs([lindex $pair 0] - $root_x)}] {*}$pair
 }]] 0]
 lassign $inner_pair distance feed_x feed_input
-set feed_net [add_clock_buffer clock_top_feed $::clock_branch_cell $feed_x [expr {$trunk_y - 1.08}] $feed_input]
+set feed_net [add_clock_buffer clock_top_feed $feed_cell $feed_x [expr {$trunk_y - 1.08}] $feed_input]
 set tap_y [expr {$trunk_y - 8.0}]
 set tap_net [add_clock_buffer clock_top_tap $tap_cell $root_x $tap_y $feed_net]
 foreach iterm $register_pins {
