@@ -154,3 +154,43 @@ The two setup endpoints are the SI pins of the first scan flops of lanes 15 and 
 Of the 365.0 ps to lane 0's pin, 221.6 ps are in the seven buffers and 143.4 ps in the wires, so the trunk is held by its cells as much as by its wire. The earlier reading of R2, that it was held by the wire, is wrong. Spans of about 130 to 190 um are near the best for these cells: with the measured cell delay of about 20 ps plus 0.053 ps a micron of span, and the wire's 0.38 r c L^2 on M6, the delay per micron is within 1% of its least over that range. The trunk cannot gain much by its spacing.
 
 The project's clock report on R5 shows the tiles' clock pins at 356.8 to 372.3 ps (late arrival, on the parasitics that the report extracts itself), and the latest flop, at 639.4 ps, in lane 8. Lanes 8 to 11 sit about 15 ps after lanes 0, 1, 14 and 15, and lanes 4 to 7 about 8 ps after them. ``scripts/trunk_path.tcl`` reads lane 8's pin at 379.3 ps against lane 15's 363.8 ps: each of the three spans below the eight-tile branch takes 3.8 to 4.2 ps more wire delay toward lanes 8 to 11 than toward lanes 12 to 15, although the routed spans have the same length, all on M6 under the trunk's rule (133 and 266 um, read from the database). In the final stage's parasitics the spans toward lanes 8 to 11 run beside the trunk's own eastward spans from the root, which cover the same stretch of the channel, and couple to them (8.1 and 8.2 fF against 2.9 fF on the spans toward lanes 12 to 15), but their total capacitance is only about 1 fF (about 9%) higher and their resistance from driver to load within 2% of their twins' (1,764 against 1,733 ohm on the first span), which does not explain 4 ps a span; the cause is not yet found. On the west side the top's register feed (``clock_top_feed``, a BUFx24 like the branch buffers) hangs on the net of the branch buffer for lanes 4 to 7, which then drives three BUFx24 inputs against its twins' two; lane 7's pin reads 371.5 ps against lane 0's 365.0 ps. Bringing lanes 4 to 11 to the outer lanes' arrival (a smaller feed cell, and more room beside the inner spans) would take some 15 ps off the block's insertion.
+
+Trunk balance (experiments E3 and E4)
+-------------------------------------
+
+E3 and E4 routed the top twice from one placement, to read the trunk's balance on real parasitics before the next run of record. Both used tile views written from the tile's clock-tree stage of run T9 (the E1 and E2 tree, propagated clocks on placement-estimated parasitics, in a session for each corner) instead of the routed tile's, in a build folder of their own outside the flow's targets, so their timing is not a result; the trunk, its placement and its routing are the flow's. Both put the top's register feed on a BUFx4 SLVT. E3 keeps every branch point at the centre of its group; E4 moves the eight-tile branches toward the root, by 15 um in the west half and 40 um in the east, sized from R5's lateness and the trunk's delay per um (section Clean rebuild above). A first try of both, with views written on ideal clocks, stopped in the clock-tree stage's hold repair at the buffer limit (RSZ-0060), since those views left the tiles' own insertion out of their arcs.
+
+Late arrival at SS at each tile's clock pin, on the final stage's parasitics (a script of the session, not committed, in the manner of ``scripts/trunk_path.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - E3 (centred)
+     - E4 (w 15 um, e 40 um)
+   * - 0, 1
+     - 367.7, 367.9 ps
+     - 364.1, 364.3 ps
+   * - 2, 3
+     - 371.2, 370.9 ps
+     - 367.6, 367.4 ps
+   * - 4, 5
+     - 374.8, 374.6 ps
+     - 362.9, 362.7 ps
+   * - 6, 7
+     - 369.5, 369.7 ps
+     - 357.6, 357.7 ps
+   * - 8, 9
+     - 380.7, 380.4 ps
+     - 355.5, 355.3 ps
+   * - 10, 11
+     - 381.2, 381.5 ps
+     - 358.3, 358.7 ps
+   * - 12, 13
+     - 369.6, 370.2 ps
+     - 365.4, 366.0 ps
+   * - 14, 15
+     - 368.1, 367.5 ps
+     - 363.9, 363.6 ps
+
+The pattern is the same at every level of the tree: a span that runs back toward the buffer that drives it, beside the span that came out of that buffer, is 2 to 5 ps slower than its twin that runs on toward the row's end. Lanes 4 to 11 sit behind such spans at the eight-tile branches, and in each group of four the pair whose span runs back (lanes 2-3, 4-5, 10-11 and 12-13) reaches its pins 1.9 to 5.1 ps after the other pair in E3. With the smaller feed, lanes 6 and 7 no longer lag lanes 4 and 5's twins as in R5. Moving the eight-tile branches took the latest pin from 381.5 ps (lane 11) to 367.6 ps (lane 2) and the spread from 14.0 to 12.3 ps; the east half is now over-corrected by about 7 ps and the west by about 6 ps against their outer groups, which leaves the latest pin with the outer groups' returning pairs. The flow therefore also moves each four-tile branch toward its driver by 8 um, about what a 3.3 ps lag asks at roughly 0.4 ps per um between the two pairs, and keeps the eight-tile moves, so that the latest pin should come near lanes 0, 1, 14 and 15 (about 364 ps). That setting is the flow's from commit 2509b61 on and is first routed in the run of record that follows.

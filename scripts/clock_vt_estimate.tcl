@@ -4,7 +4,7 @@
 # LVT or RVT tree buffer (clkbuf*, delaybuf*, clkload*) to SLVT and every LVT or RVT clock gate to GATE_FLAVOR,
 # as the Vt stage does on the routed tile, and writes the database, so that scripts/clock_tree_report.sh can
 # estimate the insertion that a clock-tree database would reach after the Vt stage. Used for experiment E1
-# (runs/lane_tile_routed.rst, section Gate root buffers).
+# (the run record Lane tile routed to GDS, section Gate root buffers).
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(IN_ODB)
 set block [ord::get_db_block]

@@ -21,7 +21,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # e 40) on the same placement: lanes 8 to 11 moved from 380.4-381.5 ps to 355.3-358.7 ps and lanes 4 to 7 from
 # 369.5-374.8 to 357.6-362.9, and the latest pin from 381.5 to 367.6 ps, now at lanes 2 and 3, whose four-tile
 # branch sends them back toward its driver (3.3 ps after lanes 0 and 1), as do lanes 4-5, 10-11 and 12-13 in
-# theirs. Moving the four-tile branches by 8 um is set to take that back (runs/jablonec_thp_routed.rst).
+# theirs. Moving the four-tile branches by 8 um is set to take that back (the run record Top routed to GDS,
+# section Trunk balance).
 export TOP_TRUNK_SHIFT ?= w 15 e 40 ww 8 we 8 ew 8 ee 8
 export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/jablonec_thp_flow.sdc
 export TILE_VIEWS

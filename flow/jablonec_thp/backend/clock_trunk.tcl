@@ -109,7 +109,7 @@ proc add_branch {input_net from_x y leaves name} {
 # In the routed trunks of runs R4 and R5 and of experiment E3, each span that runs back toward the buffer that
 # drives it, beside the span that came out from that buffer, took 2 to 5 ps more than its twin that runs on
 # toward the row's end, so lanes 4 to 11, behind such spans at the eight-tile level, reached their pins up to
-# 14 ps after the outer lanes (runs/jablonec_thp_routed.rst, sections Clean rebuild and Trunk balance). Moving a
+# 14 ps after the outer lanes (the run record Top routed to GDS, sections Clean rebuild and Trunk balance). Moving a
 # branch point toward its driver shortens the span into it and the span that runs back, and lengthens only the
 # one that runs on, so the lanes behind the returning span gain on the others. TOP_TRUNK_SHIFT gives the move in um
 # for each branch by name (w and e at eight tiles, ww, we, ew and ee at four); a branch left out stays centred.
