@@ -102,8 +102,8 @@ TOP_CONFIG := $(CURDIR)/flow/jablonec_thp/config.mk
 TOP_VIEWS := $(TOP_BUILD)/tile_views
 TOP_RTL = $(shell python3 flow/scripts/rtl_files.py jablonec_thp rtl)
 
-# Four threads for every step of the top
-TOP_CORES := 4
+# Eight threads for every step of the top (four up to run R5)
+TOP_CORES := 8
 
 # Cells kept from the flow, as for the tile
 TOP_KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
