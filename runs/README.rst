@@ -116,6 +116,17 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 30,729 (35,127 placed)
      - 120.4 x 60.2
      - Lane tile routed to GDS
+   * - T9
+     - T8's flow with the tile's clock tree reworked: gate root buffers out (E1) and the port's root buffer out (E2)
+     - GDS, ``SIGNOFF PASS``
+     - +20.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 30,729 (34,829 placed)
+     - 120.4 x 60.2
+     - Lane tile routed to GDS
    * - R1
      - ``jablonec_thp`` around T5's views, first trunk
      - GDS

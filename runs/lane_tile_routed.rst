@@ -1,5 +1,5 @@
-Lane tile routed to GDS (runs T5, T6 and T7)
-============================================
+Lane tile routed to GDS (runs T5 to T9)
+=======================================
 
 T5 takes the tile of T4 through its clock tree, routing and GDS with ``make lane_tile-final`` (before the ECO stage existed), and T6 repairs T5's routed database by the scripted ECO stage (``make lane_tile-eco``) and writes the GDS again. Both come from the RTL of commit 8742c92 (unchanged since); the constraints are those of commit 06e8b7a (chain inputs 420 ps, chain outputs 540 ps, ``lane_id`` 200 ps).
 
@@ -128,3 +128,36 @@ The block's insertion from its pin misses 595 ps by 44 ps at SS (run R4 with T8)
      - -24.4 ps
 
 T8's routed tile read 267.1 ps and 172.5 ps, within 3 ps of this estimate for its flow. After E1's repair, setup stood at +14.3 ps and hold at +15.0 ps (T8's flow: +10.4 ps and +15.0 ps). E1's latest register is an ungated one behind the shortened delay chain, so a further buffer off that chain would bring the tile near its 250 ps share less some 15 ps. A first try that kept each gate's RVT flavor was slower than T8's flow (327.8 ps against 319.5 ps before the Vt swap). With E1 the block would sit near 612 ps, still over 595 ps, so the trunk has to gain too. E1 is not routed: the flow keeps the step off, and ``make signoff`` builds T8's tree.
+
+Port root level (experiment E2) and run T9
+------------------------------------------
+
+With E1 the tile's clock still passes two buffers between its pin and the lane's clock gate: the tree builder's root buffer behind the pin (``clkbuf_0_clk``, a BUFx8) and a second level (``clkbuf_1_0__f_clk``, a BUFx8, which drives the lane gate and the capture chain's activity gate). The ungated registers hang on a chain of delay buffers that starts at the pin. In the block the pin is driven by the trunk's last BUFx24, which can drive the second level itself. ``flow/lane_tile/collapse_clock_root.tcl``, sourced by ``post_cts.tcl`` after E1's step when ``TILE_COLLAPSE_CLOCK_ROOT`` is at least 1, takes out one level of root buffers on the port's net for each count, with the first delay buffer of every chain there, and connects their loads to the port's net.
+
+E2 ran the clock-tree stage from the placed tile of this session's build (identical in its flow to T8's), each variant in a build folder of its own with ``TILE_COLLAPSE_GATE_ROOTS=1``, and judged it as E1 was judged (``scripts/clock_vt_estimate.tcl``, then the project's clock report at SS on placement-estimated parasitics). E1's figures came out identical to the earlier run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (clock-tree stage, tree swapped to SLVT)
+     - Insertion at SS, latest and least
+     - Skew at SS
+     - Setup and hold after repair
+   * - E1
+     - 243.5 ps, 197.8 ps
+     - 45.7 ps
+     - +11.6 ps, +15.0 ps (this build)
+   * - E1 and E2, one level
+     - 222.9 ps, 177.1 ps
+     - 45.7 ps
+     - +11.6 ps, +15.0 ps
+   * - E1 and E2, two levels
+     - 203.5 ps, 145.7 ps
+     - 57.7 ps
+     - +14.6 ps, +15.0 ps
+
+In all three the latest register is ``u_ffe.u_stage_6.g_group[6]``'s (two levels: the configuration chain's ``u_message``), a gated register, so the statement above that E1's latest register is an ungated one was wrong. At two levels the lane gate's and the activity gate's CLK pins sit on the port's net; with the tile's own driving cell (a BUFx4, RVT, as its constraints give every input) their slew at SS read 83 and 85 ps, against sign-off's limit of 60 ps at typical for a register's clock pin, so the flow takes one level (``TILE_COLLAPSE_CLOCK_ROOT ?= 1``) and E1's step is on (``TILE_COLLAPSE_GATE_ROOTS ?= 1``), both from commit 5e654a8.
+
+Run T9 is the tile built with both, from the placed tile of this session's build through routing, the ECO stage, the Vt stage and the final stage (``make lane_tile-final``, six threads; the ECO's detailed route took about 55 minutes). The Vt stage reports setup +15.1 ps and hold +11.5 ps. The project's own checks on T9 (``make own-checks-lane_tile``) pass: insertion 219.1 ps at SS, at a register of ``u_capture_chain.u_data`` (least 173.5 ps), with 45.7 ps of skew, and 138.4 ps (least 112.3 ps) with 26.1 ps at FF, in both modes; port registers within 24.3 ps (SS) and 11.4 ps (FF) of their mean; SLVT 1.4% of 34,829 cells; 99.2% of 2,951 flops behind clock gates. Against T8 the tile's insertion fell by 48.0 ps at SS and 34.1 ps at FF.
+
+T9's sign-off run (``make signoff-run-lane_tile SIGNOFF_ARGS=--record``, four threads, 85 minutes beside the top's flow and the experiments) ended in ``SIGNOFF PASS lane_tile`` with 26 checks passed: setup +20.1 ps at SS and hold +11.5 ps at FF, IR drop 0.38%, 9.99 mW on sign-off's workload, utilization 62.2% by sign-off's count, clock slew 25.6 ps, skew 43.3 ps, port skew 22.3 ps, mutants 27 of 30. Its clock latency figure at SS reads 195.1 ps. The run wrote the tile's figures to ``runs/signoff.csv`` (``--record``), since the new tree moved them by more than the record check's 2%. The verdict lines and the own checks' summary are in ``runs/t9_signoff_excerpt.txt``.
