@@ -182,5 +182,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 4,274 synthesized
      - die 2196.1 x 84.0
      - Top routed to GDS, first pass
+   * - R6
+     - trunk branch points moved toward their drivers, register feed on a BUFx4, around T9; eight threads
+     - GDS; partial sign-off run of the timing checks only
+     - +17.7 (flow), +20.2 (partial sign-off)
+     - 0
+     - +0.2 (flow); -0.4 shift mode, one endpoint (partial sign-off)
+     - 0
+     - 0
+     - 21,009 placed
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Run R6
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.

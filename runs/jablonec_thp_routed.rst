@@ -1,4 +1,4 @@
-Top routed to GDS, first pass (runs R1 to R5)
+Top routed to GDS, first pass (runs R1 to R6)
 =============================================
 
 R1 is the top's first pass through its clock trunk and tree, routing, fill and GDS (``make jablonec_thp-final``), around the views of the routed tile of run T5 (``make jablonec_thp-tile-views``: abstract and slow, typical and fast Liberty, each corner in its own session, from the tile's constraints without a driving cell). The flow files under ``flow/jablonec_thp`` committed with this record are those of the top run that followed R1; R1 itself ran an earlier state of them. The RTL is that of commit f2e5ec3.
@@ -194,3 +194,14 @@ Late arrival at SS at each tile's clock pin, on the final stage's parasitics (a 
      - 363.9, 363.6 ps
 
 The pattern is the same at every level of the tree: a span that runs back toward the buffer that drives it, beside the span that came out of that buffer, is 2 to 5 ps slower than its twin that runs on toward the row's end. Lanes 4 to 11 sit behind such spans at the eight-tile branches, and in each group of four the pair whose span runs back (lanes 2-3, 4-5, 10-11 and 12-13) reaches its pins 1.9 to 5.1 ps after the other pair in E3. With the smaller feed, lanes 6 and 7 no longer lag lanes 4 and 5's twins as in R5. Moving the eight-tile branches took the latest pin from 381.5 ps (lane 11) to 367.6 ps (lane 2) and the spread from 14.0 to 12.3 ps; the east half is now over-corrected by about 7 ps and the west by about 6 ps against their outer groups, which leaves the latest pin with the outer groups' returning pairs. The flow therefore also moves each four-tile branch toward its driver by 8 um, about what a 3.3 ps lag asks at roughly 0.4 ps per um between the two pairs, and keeps the eight-tile moves, so that the latest pin should come near lanes 0, 1, 14 and 15 (about 364 ps). That setting is the flow's from commit 2509b61 on and is first routed in the run of record that follows.
+
+Run R6: the reworked trees
+--------------------------
+
+R6 is the top built by ``make jablonec_thp-final`` at commit 7a1fa12 (the trunk of section Trunk balance, with branch moves w 15, e 40 and 8 um at the four-tile branches, and the register feed on a BUFx4), around the tile of run T9, on eight threads (four up to R5), in this session's build folder. Views, synthesis and placement to GDS took about 1 hour 48 minutes beside the tile's sign-off run and own checks. The final stage's report reads setup +17.7 ps at SS and hold +0.2 ps at FF, and the tiles' clock pins at 331.7 to 343.8 ps on its own parasitics; the top's registers arrive 26.0 ps after the tiles' registers on average at SS (12.5 ps at FF), since the delay ahead of the top's tap was set at the clock-tree stage, where the estimate read them 5.0 ps apart.
+
+Late arrival at SS at each tile's clock pin on the final stage's parasitics, read as for E3 and E4: lanes 0 to 7 at 364.0 to 365.6 ps, lanes 8, 9, 12 to 15 at 360.9 to 362.7 ps, and lanes 10 and 11 at 352.6 and 352.7 ps. The latest pin fell from 379.3 ps in R5 (lane 8, ``scripts/trunk_path.tcl``) to 365.6 ps (lane 7), and the four-tile moves brought each group's two pairs within 1.6 ps of each other except lanes 10 and 11, which the east half's 40 um move now leaves about 9 ps early.
+
+The project's clock report on R6 with T9 (``make own-checks-jablonec_thp``) passes insertion for the first time: 578.9 ps at SS at the top's ``u_message.cfg_word[34]`` register (limit 595 ps, least 519.1 ps), skew 59.9 ps; 415.5 ps and 37.9 ps at FF; ``ring_clk`` 74.4 ps; port registers of the 16 tiles within 33.1 ps (SS) and 19.4 ps (FF) of their mean, farthest at lane 10, the early lane. The latest flop is now one of the top's own, late by the 26 ps above; the tiles' latest is below it. Against R5 (639.4 ps) the block gained 60.5 ps: 48.0 ps in the tile (T9) and the rest in the trunk's balance. Two settings are left for the next top run: a smaller east move (lanes 10 and 11) and the delay ahead of the top's tap set from routed arrivals.
+
+R6's whole sign-off run was not made in this session: the session's time ran out after the tile's sign-off run (85 minutes) and the top's flow. A partial run of its timing checks (``signoff run signoff/jablonec_thp.toml --only slack,clocks,electrical``, out folder ``build/signoff/jablonec_thp_timing``, no sign-off) and the flat timing are below where they finished in time. R5's ``SIGNOFF PASS jablonec_thp`` was made on the previous flow and does not stand for R6.
