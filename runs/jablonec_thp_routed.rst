@@ -205,3 +205,20 @@ Late arrival at SS at each tile's clock pin on the final stage's parasitics, rea
 The project's clock report on R6 with T9 (``make own-checks-jablonec_thp``) passes insertion for the first time: 578.9 ps at SS at the top's ``u_message.cfg_word[34]`` register (limit 595 ps, least 519.1 ps), skew 59.9 ps; 415.5 ps and 37.9 ps at FF; ``ring_clk`` 74.4 ps; port registers of the 16 tiles within 33.1 ps (SS) and 19.4 ps (FF) of their mean, farthest at lane 10, the early lane. The latest flop is now one of the top's own, late by the 26 ps above; the tiles' latest is below it. Against R5 (639.4 ps) the block gained 60.5 ps: 48.0 ps in the tile (T9) and the rest in the trunk's balance. Two settings are left for the next top run: a smaller east move (lanes 10 and 11) and the delay ahead of the top's tap set from routed arrivals.
 
 R6's whole sign-off run was not made in this session: the session's time ran out after the tile's sign-off run (85 minutes) and the top's flow. A partial run of its timing checks (``signoff run signoff/jablonec_thp.toml --only slack,clocks,electrical``, out folder ``build/signoff/jablonec_thp_timing``, no sign-off) and the flat timing are below where they finished in time. R5's ``SIGNOFF PASS jablonec_thp`` was made on the previous flow and does not stand for R6.
+
+Flat timing on R6 with T9 (``scripts/flat_timing.py`` for each session, as ``make flat-timing`` runs it, two sessions side by side on two threads each, about 15 minutes and 7 GB a session; the shift-mode sessions had not finished when the session's records were written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+   * - functional, SS
+     - -81.7 ps, 3 endpoints (TNS -148.6 ps)
+     - +24.9 ps
+   * - functional, FF
+     - +213.2 ps
+     - -4.0 ps, 108 endpoints (TNS -197.0 ps)
+
+The setup endpoints are the SI pins of the first scan flops of lanes 0 and 15 (from ``scan_in[1]`` and ``scan_in[5]``) and one more of lane 15 (-2.7 ps). The path from ``scan_in[1]`` reaches lane 0's pin at about 754 ps and then crosses eight BUFx2 hold buffers inside the tile (about 21 ps each), which the tile's repair put on its scan input for its own hold budget, to arrive at 971.8 ps against the functional mode's 903 ps bound less 12.9 ps of setup. The hold endpoints are all ``u_stage_1`` registers of lanes 8 (59) and 9 (49), -4.0 to about -2 ps: those lanes sit 3 to 4 ps early at their pins against lanes 0 to 7 now, while lanes 10 and 11, earlier still, do not fail. Hold at lanes 4 to 11 improved from -9.6 ps on 678 endpoints in R5.
