@@ -17,3 +17,16 @@ if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0} 
   set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
   set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[9]}]
 }
+
+# Scan inputs into the tiles
+# The functional bound of one core period from a scan input runs, read flat, to the first scan flop inside the
+# tile, through the tile's scan input buffers: in lane 0, 971.8 ps at the flop's SI against 890.1 required, of
+# which 753.9 ps to the top's last buffer ahead of the tile's pin and 218 ps after it (flat timing on run R6 with
+# run T9). The tile's view sees little of the tile's share, since its setup arc at scan_in counts those buffers
+# against the tile's own clock tree (2.5 to 14.9 ps at SS), so the flow met the bound at the pin and the flat
+# block missed it by 81.7 ps. Here the top's share is bound at the tiles' scan_in pins: 660 ps less the view's
+# setup arc leaves the top's wire at most 657 ps, and 657 + 218 ps leaves 15 ps of the 890 ps required at the flop.
+set tile_scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == lane_tile" *] -filter "direction == input && name =~ scan_in*"]
+if {[llength $tile_scan_inputs] > 0} {
+  set_max_delay 660 -ignore_clock_latency -from $scan_inputs -to $tile_scan_inputs
+}

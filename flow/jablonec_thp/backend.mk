@@ -21,9 +21,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # e 40) on the same placement: lanes 8 to 11 moved from 380.4-381.5 ps to 355.3-358.7 ps and lanes 4 to 7 from
 # 369.5-374.8 to 357.6-362.9, and the latest pin from 381.5 to 367.6 ps, now at lanes 2 and 3, whose four-tile
 # branch sends them back toward its driver (3.3 ps after lanes 0 and 1), as do lanes 4-5, 10-11 and 12-13 in
-# theirs. Moving the four-tile branches by 8 um is set to take that back (the run record Top routed to GDS,
-# section Trunk balance).
-export TOP_TRUNK_SHIFT ?= w 15 e 40 ww 8 we 8 ew 8 ee 8
+# theirs. Moving the four-tile branches by 8 um was set to take that back (the run record Top routed to GDS,
+# section Trunk balance). In run R6 that left lanes 0 to 7 at 364.0 to 365.6 ps at SS, lanes 8, 9 and 12 to 15 at
+# 360.9 to 362.7, and lanes 10 and 11 at 352.6: the 8 um at ew turned lanes 10 and 11 from 3.3 ps late to 8.5 ps
+# early, about 1.5 ps a um, so ew moves 2 um; the east half as a whole was 3 ps early at about 0.6 ps a um, so e
+# moves 35 um; and the larger feed below loads the branch of lanes 4 to 7 by 0.7 fF more, which w at 18 um is set
+# to take back.
+export TOP_TRUNK_SHIFT ?= w 18 e 35 ww 8 we 8 ew 2 ee 8
+# The balance of the top's registers against the tiles' (post_cts.tcl) reads estimated wires. Routed, the top's
+# registers came later against the tiles' registers than the estimate gave, by 19.8 ps at SS and 18.2 ps at FF
+# (run R6: estimate -6.2 and +5.7 ps, routed -26.0 and -12.5 ps, tiles' minus top's registers). The balance aims
+# the estimate this much early at each corner.
+export TOP_TAP_ESTIMATE_BIAS ?= slow 20 fast 18
 export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/jablonec_thp_flow.sdc
 export TILE_VIEWS
 

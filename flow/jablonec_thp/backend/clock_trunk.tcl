@@ -17,7 +17,7 @@ set ::clock_repeat_distance 200.0
 set ::clock_branch_cell BUFx24_ASAP7_75t_SL
 set ::clock_repeater_cell BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
-set feed_cell BUFx4_ASAP7_75t_SL
+set feed_cell BUFx12_ASAP7_75t_SL
 
 # Find the clock port, the tiles' clock pins and the other sinks
 set clock_port [$block findBTerm clk]
@@ -130,9 +130,11 @@ add_branch $root_net $root_x $trunk_y [lrange $leaves 8 15] e
 # registers' clock crosses the same wire and buffers as the tiles' clock and tracks it from corner to corner. A
 # buffer in the top region drives the tap net, on which the tree builder grows the registers' tree, and
 # post_cts.tcl puts delay ahead of it until the registers meet the tiles' registers.
-# The feed is the smallest SLVT buffer that drives the span to the tap: a BUFx24 there (runs R4 and R5) loaded the
-# branch of lanes 4 to 7 with a third BUFx24 input (2.3 fF against 0.54 fF for a BUFx4), and those lanes' clock
-# pins read about 7 ps after lane 0's. The delay that post_cts.tcl adds ahead of the tap absorbs the slower feed.
+# The feed is a mid-sized SLVT buffer. A BUFx24 there (runs R4 and R5) loaded the branch of lanes 4 to 7 with a
+# third BUFx24 input (2.3 fF), and those lanes' clock pins read about 7 ps after lane 0's. A BUFx4 (0.54 fF, run
+# R6) drove the 150 um span to the tap with 90 ps of slew at SS and took 71 ps from its input to the first cell
+# behind it, so the top's registers came 26 ps after the tiles' registers even with the fewest delay buffers
+# that the balance allowed. A BUFx12 (1.2 fF) is set to take about half of that out for about 2 ps on those lanes.
 set inner_pair [lindex [lsort -real -index 0 [lmap pair $::clock_pairs {
   list [expr {abs([lindex $pair 0] - $root_x)}] {*}$pair
 }]] 0]

@@ -63,14 +63,20 @@ foreach entry $::clock_sram_pins {
     [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
 
-# Offset of the tiles' registers' mean arrival from the top's registers' at each corner, and the worse of the two
+# Offset of the tiles' registers' mean arrival from the top's registers' at each corner, less the bias that
+# TOP_TAP_ESTIMATE_BIAS gives for it (the routed offset's shortfall against this estimate), and the worse of the two
+set ::tap_estimate_bias {slow 0.0 fast 0.0}
+if {[info exists ::env(TOP_TAP_ESTIMATE_BIAS)] && $::env(TOP_TAP_ESTIMATE_BIAS) ne ""} {
+  set ::tap_estimate_bias $::env(TOP_TAP_ESTIMATE_BIAS)
+}
+puts "Clock tree: balance aims the estimated offset at $::tap_estimate_bias ps"
 proc tap_offsets {} {
   estimate_parasitics -placement
   set summary [clock_arrival_summary]
   set offsets {}
   foreach corner {slow fast} {
     dict set offsets $corner [expr {[mean_of [dict get $summary tiles,$corner]] -
-      [mean_of [dict get $summary registers,$corner]]}]
+      [mean_of [dict get $summary registers,$corner]] - [dict get $::tap_estimate_bias $corner]}]
   }
   return [list [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]] $offsets]
 }
@@ -167,7 +173,7 @@ global_connect
 # leaves the smaller offset at the worse corner. The top's registers are held to the tiles' registers, which
 # set the block's insertion, so this adds none.
 lassign [tap_offsets] worst offsets
-puts [format "Clock tree: tiles' minus top's registers %s ps before balancing" $offsets]
+puts [format "Clock tree: tiles' minus top's registers, less the bias, %s ps before balancing" $offsets]
 set delays 0
 while {$delays < 48} {
   add_tap_delay [expr {$delays + 1}]
@@ -179,7 +185,7 @@ while {$delays < 48} {
   incr delays
   set worst $next
   set offsets $next_offsets
-  puts [format "Clock tree: %d delay buffers, tiles' minus top's registers %s ps" $delays $offsets]
+  puts [format "Clock tree: %d delay buffers, tiles' minus top's registers, less the bias, %s ps" $delays $offsets]
 }
 
 # Connect the delay buffers' supplies before they are held, since a held cell takes no new connection
@@ -187,6 +193,9 @@ global_connect
 for {set number 1} {$number <= $delays} {incr number} {
   set_dont_touch [get_cells clock_top_delay_$number]
 }
+# Estimate again before the report: once the last delay buffer is taken out, the tap's input net keeps no estimate,
+# and the report read the top's registers 28 ps early.
+estimate_parasitics -placement
 report_clock_arrivals "Clock tree"
 
 # Read the constraints again, now that port delays can count from the registers' mean arrival
