@@ -125,7 +125,7 @@ Tiles route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power, and
 Clocking
 --------
 
-``clk`` enters at the middle of the top region's north edge and feeds a balanced binary trunk along the north channel with 16 leaves at the tiles' clock pins, each leaf behind the same buffer count and nearly the same wire length (about 900 um). The trunk is balanced by delay, not by length: a span that runs back toward the buffer that drives it, beside the span that came out of that buffer, is 2 to 5 ps slower than its twin (the run record Top routed to GDS, section Trunk balance), so each branch point moves toward its driver, by 15 um (west) and 40 um (east) at the eight-tile branches and 8 um at the four-tile branches. The top's registers take their clock from the trunk through a BUFx4 beside the innermost pair's branch, so that the feed loads that branch no more than a tile does. The trunk runs on M6 at the minimum width with double spacing and drops to the tiles on M7. The plan's double width is not legal on ASAP7, whose rules forbid even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the extraction rules model only the minimum width. Its buffers sit at the branch points and are repeated about every 200 um between them, because an unbuffered 500 um branch takes about 240 ps with a slew beyond the Liberty tables. Trunk buffers and the tile's root buffers are SLVT. The tile's tree is built from LVT buffers, and the tile's Vt stage swaps them to SLVT and its clock gates from RVT to LVT on the routed tile, which needs no routing because the kit's Vt twins share their layout. After the tree builder, the tile's flow takes out the root buffer that it puts under each clock gate and sizes the gate to drive the gated tree itself (ICGx3 or ICGx4, SLVT), and takes out the root buffer behind the tile's clock pin together with the first delay buffer of each chain at the pin, so that the trunk's last buffer drives the tree's second level. Taking out the second level as well would put the clock gates' clock pins on the port's net, where the tile's own driving cell gives them more slew than sign-off allows a register's clock pin (60 ps at typical), so it stays.
+``clk`` enters at the middle of the top region's north edge and feeds a balanced binary trunk along the north channel with 16 leaves at the tiles' clock pins, each leaf behind the same buffer count and nearly the same wire length (about 900 um). The trunk is balanced by delay, not by length: a span that runs back toward the buffer that drives it, beside the span that came out of that buffer, is 2 to 5 ps slower than its twin (the run record Top routed to GDS, section Trunk balance), so each branch point moves toward its driver, by 18 um (west) and 35 um (east) at the eight-tile branches and 8 um at the four-tile branches, except 2 um at the branch of lanes 8 to 11 (run R7). The top's registers take their clock from the trunk through a BUFx12 beside the innermost pair's branch; a BUFx4 there drove the span to the top region with 90 ps of slew at SS (run R6). Delay buffers ahead of the registers' tap hold the top's registers at the tiles' registers' mean arrival, so that the top's own port budgets count from the same mean as the whole block's. The clock-tree stage sets them on estimated wires, aimed 20 ps (SS) and 18 ps (FF) early, since routed R6 came out that much later than its estimate. Routing still moves a trunk span by up to 8 ps where the router puts a returning span beside it (run R7, west half). The trunk runs on M6 at the minimum width with double spacing and drops to the tiles on M7. The plan's double width is not legal on ASAP7, whose rules forbid even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the extraction rules model only the minimum width. Its buffers sit at the branch points and are repeated about every 200 um between them, because an unbuffered 500 um branch takes about 240 ps with a slew beyond the Liberty tables. Trunk buffers and the tile's root buffers are SLVT. The tile's tree is built from LVT buffers, and the tile's Vt stage swaps them to SLVT and its clock gates from RVT to LVT on the routed tile, which needs no routing because the kit's Vt twins share their layout. After the tree builder, the tile's flow takes out the root buffer that it puts under each clock gate and sizes the gate to drive the gated tree itself (ICGx3 or ICGx4, SLVT), and takes out the root buffer behind the tile's clock pin together with the first delay buffer of each chain at the pin, so that the trunk's last buffer drives the tree's second level. Taking out the second level as well would put the clock gates' clock pins on the port's net, where the tile's own driving cell gives them more slew than sign-off allows a register's clock pin (60 ps at typical), so it stays.
 
 .. list-table:: Insertion budget at SS, every mode
    :header-rows: 1
@@ -133,7 +133,7 @@ Clocking
    * - Share
      - Figure
    * - trunk, block pin to tile clock pin
-     - 300 ps (measured 356.8 to 372.3 ps at the tile clock pins by the project's own report, run R5; 363.8 to 379.3 ps at lanes 15, 0, 7 and 8 by ``scripts/trunk_path.tcl`` on the final stage's parasitics)
+     - 300 ps (measured 355.7 to 377.3 ps at the tile clock pins at SS on the final stage's parasitics, run R7; R5 reached 379.3 ps)
    * - tile tree, clock pin to flop, two gate levels
      - 250 ps (measured 313.7 ps at the latest flop with the tree builder's LVT tree, run T7, and 267.1 ps after the Vt stage, run T8)
    * - held back

@@ -222,3 +222,26 @@ Flat timing on R6 with T9 (``scripts/flat_timing.py`` for each session, as ``mak
      - -4.0 ps, 108 endpoints (TNS -197.0 ps)
 
 The setup endpoints are the SI pins of the first scan flops of lanes 0 and 15 (from ``scan_in[1]`` and ``scan_in[5]``) and one more of lane 15 (-2.7 ps). The path from ``scan_in[1]`` reaches lane 0's pin at about 754 ps and then crosses eight BUFx2 hold buffers inside the tile (about 21 ps each), which the tile's repair put on its scan input for its own hold budget, to arrive at 971.8 ps against the functional mode's 903 ps bound less 12.9 ps of setup. The hold endpoints are all ``u_stage_1`` registers of lanes 8 (59) and 9 (49), -4.0 to about -2 ps: those lanes sit 3 to 4 ps early at their pins against lanes 0 to 7 now, while lanes 10 and 11, earlier still, do not fail. Hold at lanes 4 to 11 improved from -9.6 ps on 678 endpoints in R5.
+
+R6's whole sign-off run was made in the next session, on the same build (``signoff run signoff/jablonec_thp.toml -j 6 --out build/signoff/jablonec_thp_r6``, beside run R7's flow; 2 hours 17 minutes, of which ``drc`` took most). It ends in ``SIGNOFF FAIL jablonec_thp``: 28 checks pass, ``drc`` among them; ``slack`` fails on the one shift-mode hold item above (-0.368 ps at FF), and ``record`` fails because ``runs/signoff.csv`` still held R4's cell area (1822.3 um2 against R6's 1963.2). The verdict lines are in ``runs/r6_signoff_excerpt.txt``.
+
+The flat hold misses in lanes 8 and 9 have a cause that the paragraph above does not give. Port budgets count from the mean clock arrival at the registers. Flat, that mean is over every register of the block, almost all of them the tiles'; at the top alone it is over the top's own registers, which came 12.5 ps later at FF than the tiles' registers (the final stage's report). The top's hold repair therefore saw every PCS input 12.5 ps easier than the flat block does. It stopped at its 10 ps margin, and it had put the fewest hold cells ahead of lanes 8 and 9. Aligning the top's registers with the tiles' registers removes that offset (run R7).
+
+Run R7: top registers aligned with the tiles, ECO stage
+--------------------------------------------------------
+
+R7 is the top built by ``make jablonec_thp-final`` from the clock tree on, on eight threads, around the tile of run T9, from R6's placement. The stages before the clock tree had unchanged inputs. The build ran in a second checkout, whose build folder started as a copy of R6's, with the earlier stages' results marked up to date. It took about 1 hour 40 minutes: clock tree 4.8 minutes, global route 13.7, detailed route 29.7, the new ECO stage about 20 and the final stage 11. The changes, all from R6's reports:
+
+- The top's register feed is a BUFx12 instead of a BUFx4. In R6 the BUFx4 drove the 150 um span to the tap with 90 ps of slew at SS and took 71 ps from its input to the first cell behind it.
+- The balance ahead of the top's tap aims the clock-tree estimate of "tiles' registers minus top's registers" at +20 ps (SS) and +18 ps (FF), not at 0. In R6 the routed offset was 19.8 and 18.2 ps lower than the estimate.
+- Trunk moves w 18, e 35 and ew 2 um (R6: 15, 40 and 8). Lanes 10 and 11 had been 8.5 ps early.
+- The flow constraints bound the top's share of the functional scan-input paths at the tiles' ``scan_in`` pins (660 ps), for the flat setup misses above.
+- A scripted ECO stage on the routed top (``flow/jablonec_thp/eco.tcl``) runs between detailed routing and the Vt stage. It extracts in a session of its own and reads the parasitics for each corner, then the flow constraints. It repairs slew, load, setup and hold to the flow's 10 ps hold margin, and routes again only when it repaired something.
+
+Results:
+
+- At the clock-tree stage the balance added no delay buffer (estimate +22.6 ps at SS and +19.4 ps at FF). The routed offset came out at -5.5 ps at SS and -6.0 ps at FF, against -26.0 and -12.5 ps in R6. With the top now seeing its PCS inputs at the flat block's reference, the tree stage's hold repair added 6,801 buffers (R6: 2,945). The top holds 24,580 cells (R6: 21,009). Which endpoints the added buffers serve was not counted.
+- Global route: setup -64.3 ps on one endpoint (``u_registers.register_value[0]``), hold +9.7 ps. After detailed routing, the ECO read setup +6.5 ps and hold -0.2 ps on the flow constraints. It added 19 hold buffers (worst endpoint ``u_message.cfg_word[3]``'s SI) and routed every signal net again with no violation left (0 antenna violations). The Vt stage then swapped one cell (setup +10.4 ps). The final stage reads setup +8.8 ps (``g_lane[14].u_tile/pcs_valid``) and hold +8.2 ps.
+- Tile clock pins at SS (read as for E3 and E4): lanes 0 to 3 373.5 to 374.4 ps, lanes 4 and 5 370.7 and 370.8, lanes 6 and 7 377.2 and 377.3, lanes 8 to 15 355.7 to 359.7. The west half came about 10 ps later than in R6. The input span of the west eight-tile branch took 31.3 ps instead of 23.8 ps, at 97 ps of slew instead of 76, with the same 182 um of M6. Its extracted load rose from 18.7 to 20.7 fF, with 5 fF of coupling to the branch's own output net, whose span back toward lanes 4 to 7 now runs beside it. This is the effect of section Trunk balance again, now on a span that the moves do not shorten. Lanes 6 and 7 are also 6 ps after lanes 4 and 5, because the larger feed hangs on their branch.
+- The project's clock report (``make own-checks-jablonec_thp``) passes every part. Insertion is 589.4 ps at SS at lane 7's ``u_capture_chain.u_data.q[1]`` (limit 595; R6 578.9 ps at a top register), least 506.4 ps, skew 83.0 ps (R6 59.9). At FF, 426.3 ps and 47.8 ps. Port registers lie within 33.6 ps (SS) and 19.9 ps (FF) of their mean, farthest at lane 11. SLVT is 1.2% of the top's 24,580 cells and 1.4% of the block's 581,844, and 98.1% of the block's 48,396 flops are gated. The latest flop is a tile's again, set by the west half's late trunk.
+- The scan shift simulation passes on T9's and R7's netlists (``make scan-shift``, 931 s).
