@@ -245,3 +245,28 @@ Results:
 - Tile clock pins at SS (read as for E3 and E4): lanes 0 to 3 373.5 to 374.4 ps, lanes 4 and 5 370.7 and 370.8, lanes 6 and 7 377.2 and 377.3, lanes 8 to 15 355.7 to 359.7. The west half came about 10 ps later than in R6. The input span of the west eight-tile branch took 31.3 ps instead of 23.8 ps, at 97 ps of slew instead of 76, with the same 182 um of M6. Its extracted load rose from 18.7 to 20.7 fF, with 5 fF of coupling to the branch's own output net, whose span back toward lanes 4 to 7 now runs beside it. This is the effect of section Trunk balance again, now on a span that the moves do not shorten. Lanes 6 and 7 are also 6 ps after lanes 4 and 5, because the larger feed hangs on their branch.
 - The project's clock report (``make own-checks-jablonec_thp``) passes every part. Insertion is 589.4 ps at SS at lane 7's ``u_capture_chain.u_data.q[1]`` (limit 595; R6 578.9 ps at a top register), least 506.4 ps, skew 83.0 ps (R6 59.9). At FF, 426.3 ps and 47.8 ps. Port registers lie within 33.6 ps (SS) and 19.9 ps (FF) of their mean, farthest at lane 11. SLVT is 1.2% of the top's 24,580 cells and 1.4% of the block's 581,844, and 98.1% of the block's 48,396 flops are gated. The latest flop is a tile's again, set by the west half's late trunk.
 - The scan shift simulation passes on T9's and R7's netlists (``make scan-shift``, 931 s).
+- Flat timing on R7 with T9 covers all four sessions (``scripts/flat_timing.py`` as ``make flat-timing`` runs it, two sessions side by side on three threads each, 17 minutes and up to 7.1 GB a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+   * - functional, SS
+     - -86.2 ps, 32 endpoints (TNS -318.2 ps)
+     - +24.6 ps
+   * - functional, FF
+     - +205.4 ps
+     - +5.1 ps
+   * - shift, SS
+     - +691.1 ps
+     - +32.0 ps
+   * - shift, FF
+     - +790.7 ps
+     - +7.9 ps
+
+Aligning the top's registers with the tiles' registers removed the functional hold misses at FF (R6: -4.0 ps on 108 endpoints). Two kinds of setup miss remain at SS:
+
+- ``scan_in[1]`` to lane 0's first scan flop (-86.2 ps) and ``scan_in[5]`` to lane 15's (-54.0 ps). The top's route is unchanged from R6 (758.5 ps to the top's last buffer). The new bound at the tiles' pins had no effect. The flow constraints give the scan inputs only a minimum input delay (for the shift-mode hold budget), so an input has no late arrival and no setup path from it is timed. Neither the functional bound of 903 ps nor the new one reached the repair, in this run or any earlier one. Read on R7's routed top, an unclocked maximum input delay of 0 makes the path visible (-125 ps against the 660 ps bound), and the reference pin of the hold budget stays. A maximum delay against the clock does not serve: with the reference pin it counts that pin's 557 ps of latency despite ``-ignore_clock_latency``, and without it it also sets a minimum arrival of 0, which broke the shift-mode hold budget (-426 ps).
+- ``pcs_valid`` to ``u_stage_1`` registers in lanes 12 to 15 (down to -13.9 ps) and 0 to 3 (down to -3.4 ps), 30 endpoints. The path crosses three cells that the top now adds for hold (about 55 ps), then the tile's two hold buffers, its input buffer and the valid's fan-out to the group enables. It is launched from the block's mean arrival and captured at the early end of the east half's trunk. The top's own timing reads +8.8 ps at lane 14's ``pcs_valid`` pin. The gap between the two readings was not traced to its parts in this session.
