@@ -184,7 +184,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - Top routed to GDS, first pass
    * - R6
      - trunk branch points moved toward their drivers, register feed on a BUFx4, around T9; eight threads
-     - GDS; partial sign-off run of the timing checks only
+     - GDS, ``SIGNOFF FAIL`` (hold -0.4 ps in shift mode; record)
      - +17.7 (flow), +20.2 (partial sign-off)
      - 0
      - +0.2 (flow); -0.4 shift mode, one endpoint (partial sign-off)
@@ -193,5 +193,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 21,009 placed
      - die 2196.1 x 84.0
      - Top routed to GDS, section Run R6
+   * - R7
+     - top registers held at the tiles' mean arrival, register feed on a BUFx12, trunk moves w 18, e 35, ew 2, scripted ECO stage, around T9
+     - GDS, ``SIGNOFF PASS``
+     - +13.3 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 24,580 placed
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Run R7
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.

@@ -271,3 +271,4 @@ Aligning the top's registers with the tiles' registers removed the functional ho
 - ``scan_in[1]`` to lane 0's first scan flop (-86.2 ps) and ``scan_in[5]`` to lane 15's (-54.0 ps). The top's route is unchanged from R6 (758.5 ps to the top's last buffer). The new bound at the tiles' pins had no effect. The flow constraints give the scan inputs only a minimum input delay (for the shift-mode hold budget), so an input has no late arrival and no setup path from it is timed. Neither the functional bound of 903 ps nor the new one reached the repair, in this run or any earlier one. Read on R7's routed top, an unclocked maximum input delay of 0 makes the path visible (-125 ps against the 660 ps bound), and the reference pin of the hold budget stays. A maximum delay against the clock does not serve: with the reference pin it counts that pin's 557 ps of latency despite ``-ignore_clock_latency``, and without it it also sets a minimum arrival of 0, which broke the shift-mode hold budget (-426 ps).
 - ``pcs_valid`` to ``u_stage_1`` registers in lanes 12 to 15 (down to -13.9 ps) and 0 to 3 (down to -3.4 ps), 30 endpoints. The path crosses three cells that the top now adds for hold (about 55 ps), then the tile's two hold buffers, its input buffer and the valid's fan-out to the group enables. It is launched from the block's mean arrival and captured at the early end of the east half's trunk. The top's own timing reads +8.8 ps at lane 14's ``pcs_valid`` pin. The gap between the two readings was not traced to its parts in this session.
 - Standard-cell power on R7 with T9 (``scripts/power_report.py`` as ``make power-report`` runs it, three threads, 69 minutes, 34 of them building the bench on the netlists; typical corner; all 1,914,580 connected leaf pins annotated from the bench's workload): 375.6 mW at full load, 196.1 mW with eight lanes, 17.0 mW idle, so 4.5% and 52.2% of full load (limits 15% and 60%). The clock takes 53.1 mW at full load and 3.7 mW idle, and the three SRAMs, counted apart, 9.3 mW. R5's figures were 379.7, 198.0 and 16.6 mW.
+- Sign-off (``make signoff-run-jablonec_thp SIGNOFF_ARGS=--record``, six threads, 2 hours 22 minutes, of which ``drc`` about 1 hour): ``SIGNOFF PASS jablonec_thp``, 28 checks. Setup at SS is +13.3 ps at lane 14's ``pcs_valid`` pin, and hold +8.2 ps at FF, from ``u_message.cfg_word[45]`` to ``u_loader.message_word[20]``'s SI, in both modes. Shift-mode setup is +691.1 ps. IR drop is 1.45% (VDD) and 1.41% (VSS). The ECO stage mended R6's shift-mode hold miss. The top's rows of ``runs/signoff.csv`` now hold R7's figures, among them a cell area of 2221.9 um2 (R4: 1822.3). The verdict lines are in ``runs/r7_signoff_excerpt.txt``.
