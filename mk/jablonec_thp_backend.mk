@@ -16,7 +16,7 @@ TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG)
   $(TOP_BACKEND_HOOKS)/clock_arrivals.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
-  flow/jablonec_thp/eco.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc
+  $(TOP_BACKEND_HOOKS)/eco.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc
 TOP_VT_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
   flow/scripts/vt_swap.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) \
@@ -78,7 +78,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.hash
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_before.spef
 	$(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract $(TOP_ECO_FILES)
 	test -s $(TOP_RESULTS)/5_4_eco_before.spef
-	$(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/jablonec_thp/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_FILES)
+	$(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_BACKEND_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_FILES)
 	test -s $(TOP_RESULTS)/5_4_eco.odb
 	touch $@
 

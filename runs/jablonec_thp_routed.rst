@@ -236,7 +236,7 @@ R7 is the top built by ``make jablonec_thp-final`` from the clock tree on, on ei
 - The balance ahead of the top's tap aims the clock-tree estimate of "tiles' registers minus top's registers" at +20 ps (SS) and +18 ps (FF), not at 0. In R6 the routed offset was 19.8 and 18.2 ps lower than the estimate.
 - Trunk moves w 18, e 35 and ew 2 um (R6: 15, 40 and 8). Lanes 10 and 11 had been 8.5 ps early.
 - The flow constraints bound the top's share of the functional scan-input paths at the tiles' ``scan_in`` pins (660 ps), for the flat setup misses above.
-- A scripted ECO stage on the routed top (``flow/jablonec_thp/eco.tcl``) runs between detailed routing and the Vt stage. It extracts in a session of its own and reads the parasitics for each corner, then the flow constraints. It repairs slew, load, setup and hold to the flow's 10 ps hold margin, and routes again only when it repaired something.
+- A scripted ECO stage on the routed top (``flow/jablonec_thp/backend/eco.tcl``; built in R7 from ``flow/jablonec_thp/eco.tcl``, the same file, moved afterwards so that the placement stage, which hashes every script in ``flow/jablonec_thp``, does not count it) runs between detailed routing and the Vt stage. It extracts in a session of its own and reads the parasitics for each corner, then the flow constraints. It repairs slew, load, setup and hold to the flow's 10 ps hold margin, and routes again only when it repaired something.
 
 Results:
 
