@@ -272,3 +272,18 @@ Aligning the top's registers with the tiles' registers removed the functional ho
 - ``pcs_valid`` to ``u_stage_1`` registers in lanes 12 to 15 (down to -13.9 ps) and 0 to 3 (down to -3.4 ps), 30 endpoints. The path crosses three cells that the top now adds for hold (about 55 ps), then the tile's two hold buffers, its input buffer and the valid's fan-out to the group enables. It is launched from the block's mean arrival and captured at the early end of the east half's trunk. The top's own timing reads +8.8 ps at lane 14's ``pcs_valid`` pin. The gap between the two readings was not traced to its parts in this session.
 - Standard-cell power on R7 with T9 (``scripts/power_report.py`` as ``make power-report`` runs it, three threads, 69 minutes, 34 of them building the bench on the netlists; typical corner; all 1,914,580 connected leaf pins annotated from the bench's workload): 375.6 mW at full load, 196.1 mW with eight lanes, 17.0 mW idle, so 4.5% and 52.2% of full load (limits 15% and 60%). The clock takes 53.1 mW at full load and 3.7 mW idle, and the three SRAMs, counted apart, 9.3 mW. R5's figures were 379.7, 198.0 and 16.6 mW.
 - Sign-off (``make signoff-run-jablonec_thp SIGNOFF_ARGS=--record``, six threads, 2 hours 22 minutes, of which ``drc`` about 1 hour): ``SIGNOFF PASS jablonec_thp``, 28 checks. Setup at SS is +13.3 ps at lane 14's ``pcs_valid`` pin, and hold +8.2 ps at FF, from ``u_message.cfg_word[45]`` to ``u_loader.message_word[20]``'s SI, in both modes. Shift-mode setup is +691.1 ps. IR drop is 1.45% (VDD) and 1.41% (VSS). The ECO stage mended R6's shift-mode hold miss. The top's rows of ``runs/signoff.csv`` now hold R7's figures, among them a cell area of 2221.9 um2 (R4: 1822.3). The verdict lines are in ``runs/r7_signoff_excerpt.txt``.
+
+Experiment E5: scan inputs timed in the flow
+--------------------------------------------
+
+E5 is R7's flow with one change to the flow constraints, built from R7's placement in a third checkout (clock tree to GDS, eight threads, about 1 hour 40 minutes beside R7's sign-off run). The change is not on main: the README's figures and the signed-off flow stay R7's. The change adds one line to ``constraints/jablonec_thp_flow.sdc``, after the scan inputs' minimum delays:
+
+    set_input_delay -max 0 -add_delay $scan_inputs
+
+That line gives the scan inputs an unclocked late arrival of 0, so the flow times the functional bound from them. Results on E5 with T9:
+
+- The final stage reads setup +10.4 ps (lane 14's ``pcs_valid``) and hold +9.5 ps. The scan-input paths reach the tiles' ``scan_in`` pins at 460 to 498 ps against the 660 ps bound (R7: about 770 ps to lane 0's pin). The ECO stage added 21 hold buffers.
+- The project's own checks pass: insertion 588.0 ps at SS at lane 7 (R7 589.4 ps), 425.0 ps at FF.
+- Flat timing in functional mode at SS reads -11.9 ps on 31 endpoints (TNS -154.4 ps), against R7's -86.2 ps on 32. The scan-input paths now pass. What remains is the ``pcs_valid`` paths into ``u_stage_1`` of lanes 12 to 15 and 0 to 3, as in R7. Hold at SS is +28.1 ps. The other three sessions and E5's sign-off run were not made.
+
+The next top run takes this change in, and needs its whole sign-off run.
