@@ -10,15 +10,18 @@ TOP_BACK_ORFS = OMP_NUM_THREADS=$(TOP_CORES) $(MAKE) --no-print-directory -C $(F
 # Inputs of each stage: the database it starts from, the settings and its own hooks
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) \
   $(TOP_BACKEND_HOOKS)/clock_trunk.tcl $(TOP_BACKEND_HOOKS)/post_cts.tcl $(TOP_BACKEND_HOOKS)/clock_arrivals.tcl \
-  constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc
+  constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc \
+  constraints/jablonec_thp_views.sdc
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) \
   $(TOP_BACKEND_HOOKS)/pre_global_route.tcl $(TOP_BACKEND_HOOKS)/post_global_route.tcl \
   $(TOP_BACKEND_HOOKS)/clock_arrivals.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
-  $(TOP_BACKEND_HOOKS)/eco.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc
+  $(TOP_BACKEND_HOOKS)/eco.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc \
+  constraints/jablonec_thp_views.sdc
 TOP_VT_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
-  flow/scripts/vt_swap.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc
+  flow/scripts/vt_swap.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc \
+  constraints/jablonec_thp_views.sdc
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) \
   $(TOP_BACKEND_HOOKS)/final_timing.tcl $(TOP_BACKEND_HOOKS)/clock_arrivals.tcl flow/jablonec_thp/layer_rc.tcl \
   scripts/layout_picture.py $(wildcard $(TOP_TILE_GDS))

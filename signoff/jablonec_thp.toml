@@ -12,11 +12,11 @@ gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/jablonec_thp_func.sdc"]
+sdc = ["constraints/jablonec_thp_func.sdc", "constraints/jablonec_thp_views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/jablonec_thp_shift.sdc"]
+sdc = ["constraints/jablonec_thp_shift.sdc", "constraints/jablonec_thp_views.sdc"]
 
 [[macro]]
 name = "lane_tile"
