@@ -6,7 +6,7 @@
 # it by 3.3 ps at the fast corner from scan_in[8]. Sign-off times each mode by that mode's own constraints; this file
 # serves the flow's repair from the clock tree on.
 source [file join [file dirname [info script]] jablonec_thp_func.sdc]
-# The allowance for the tile's views, as sign-off reads it in both modes
+# The allowance for the tile's views, which only the flow reads (see that file)
 source [file join [file dirname [info script]] jablonec_thp_views.sdc]
 unset_case_analysis [get_ports scan_en]
 

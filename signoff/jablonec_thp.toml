@@ -12,11 +12,11 @@ gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/jablonec_thp_func.sdc", "constraints/jablonec_thp_views.sdc"]
+sdc = ["constraints/jablonec_thp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/jablonec_thp_shift.sdc", "constraints/jablonec_thp_views.sdc"]
+sdc = ["constraints/jablonec_thp_shift.sdc"]
 
 [[macro]]
 name = "lane_tile"
