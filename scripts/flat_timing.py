@@ -4,7 +4,6 @@
 
 import argparse
 import os
-import re
 import subprocess
 import sys
 import threading
@@ -20,6 +19,9 @@ CORNER_TAGS = {"slow": "SS", "fast": "FF"}
 LIBRARY_DATES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SIMPLE": "211120"}
 FLAVORS = ["LVT", "RVT", "SLVT"]
 SRAM_LIBERTY = ["fakeram7_128x64.lib", "fakeram_256x64.lib"]
+# The specification's clock limits, from the block's clock pin to any flop in every mode (section Clocking)
+INSERTION_LIMIT_PS = 595.0
+SKEW_LIMIT_PS = 100.0
 
 
 def corner_liberty(tag):
@@ -143,13 +145,17 @@ def main():
     if absent:
         fail(f"figures missing from {figures_file}: {' '.join(absent)}")
 
-    # Read the core clock's insertion and skew at the registers, for the record
-    latency = ""
-    match = re.search(r"Clock clk\s+rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+) latency\s*\n\s*([-\d.]+) skew",
-                      (out / "clock_latency.rpt").read_text(), re.S)
-    if match:
-        latency = (f"; clk insertion {float(match.group(1)):.0f} to {float(match.group(2)):.0f} ps, "
-                   f"skew {float(match.group(3)):.0f} ps")
+    # Read each clock's insertion and skew at the registers
+    clocks = ["clk", "ring_clk"]
+    clock_figures = [f"{clock}_{name}" for clock in clocks
+                     for name in ("registers", "insertion_ps", "least_ps", "skew_ps", "skew_derated_ps")]
+    absent = [name for name in clock_figures if name not in figures]
+    if absent:
+        fail(f"clock figures missing from {figures_file}: {' '.join(absent)}")
+    latency = "".join(f"; {clock} insertion {figures[clock + '_least_ps']:.1f} to "
+                      f"{figures[clock + '_insertion_ps']:.1f} ps (limit {INSERTION_LIMIT_PS:.0f}), "
+                      f"skew {figures[clock + '_skew_ps']:.1f} ps (limit {SKEW_LIMIT_PS:.0f}; "
+                      f"{figures[clock + '_skew_derated_ps']:.1f} with the derates)" for clock in clocks)
 
     # Record the run
     summary = (f"{args.stage} {args.mode} {args.corner}: setup WNS {figures['setup_wns_ps']:.1f} ps, "
@@ -164,8 +170,18 @@ def main():
     if args.stage != "routed":
         print("flat: FAIL placed views with ideal clocks are for development, not for sign-off", flush=True)
         return 1
-    if figures["setup_wns_ps"] < 0 or figures["hold_wns_ps"] < 0:
-        print(f"flat: FAIL {args.mode} {args.corner}", flush=True)
+    misses = []
+    if figures["setup_wns_ps"] < 0:
+        misses.append("setup")
+    if figures["hold_wns_ps"] < 0:
+        misses.append("hold")
+    for clock in clocks:
+        if figures[f"{clock}_insertion_ps"] > INSERTION_LIMIT_PS:
+            misses.append(f"{clock} insertion")
+        if figures[f"{clock}_skew_ps"] > SKEW_LIMIT_PS:
+            misses.append(f"{clock} skew")
+    if misses:
+        print(f"flat: FAIL {args.mode} {args.corner}: {', '.join(misses)}", flush=True)
         return 1
     print(f"flat: PASS {args.mode} {args.corner}", flush=True)
     return 0

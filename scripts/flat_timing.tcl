@@ -82,8 +82,66 @@ proc missing_endpoints {side} {
   return $count
 }
 
+# Clock insertion and skew at every register, from the clock's port, read flat
+# For each clock, the late arrival at every edge-triggered register's clock pin counts from the block's clock pin
+# (the port's driving cell included) to the flop: its largest is the insertion, and the spread of the late arrivals
+# the skew, as in the project's clock tree report; the spread from the earliest early arrival to the latest late
+# one is written beside it as the skew with the derates. clock_insertion.rpt lists the least and most late arrival
+# of each tile copy and of the top's own registers.
+proc clock_insertion {clock figures} {
+  set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+  set name [get_full_name $clock]
+  if {[llength $pins] == 0} {
+    puts "flat: FAIL no register clock pins found for $name"
+    exit 1
+  }
+  set late_most -1e30
+  set late_least 1e30
+  set early_least 1e30
+  set latest ""
+  set holders {}
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      puts "flat: FAIL no clock arrival at [get_full_name $pin]"
+      exit 1
+    }
+    set holder top
+    regexp {^([^/]+)/.*/} [get_full_name $pin] -> holder
+    if {![dict exists $holders $holder]} {
+      dict set holders $holder [list 0 1e30 -1e30]
+    }
+    lassign [dict get $holders $holder] count least most
+    dict set holders $holder [list [incr count] [expr {min($least, $late)}] [expr {max($most, $late)}]]
+    if {$late > $late_most} {
+      set late_most $late
+      set latest [get_full_name $pin]
+    }
+    set late_least [expr {min($late_least, $late)}]
+    set early_least [expr {min($early_least, $early)}]
+  }
+  set listing [open $::report_dir/clock_insertion.rpt a]
+  puts $listing "clock $name: [llength $pins] register clock pins, insertion [format %.1f $late_most] ps at $latest"
+  puts $listing [format "%-20s %8s %10s %10s" holder registers least most]
+  foreach holder [lsort -dictionary [dict keys $holders]] {
+    lassign [dict get $holders $holder] count least most
+    puts $listing [format "%-20s %8d %10.1f %10.1f" $holder $count $least $most]
+  }
+  close $listing
+  puts $figures "${name}_registers [llength $pins]"
+  puts $figures "${name}_insertion_ps [format %.1f $late_most]"
+  puts $figures "${name}_least_ps [format %.1f $late_least]"
+  puts $figures "${name}_skew_ps [format %.1f [expr {$late_most - $late_least}]]"
+  puts $figures "${name}_skew_derated_ps [format %.1f [expr {$late_most - $early_least}]]"
+}
+
 # Write the figures in ps, one a line
+file delete $report_dir/clock_insertion.rpt
 set figures [open $::env(FLAT_FIGURES) w]
+foreach clock [all_clocks] {
+  clock_insertion $clock $figures
+}
 puts $figures "setup_wns_ps [format %.1f [worst_slack -max]]"
 puts $figures "setup_tns_ps [format %.1f [total_negative_slack -max]]"
 puts $figures "setup_failing_endpoints [missing_endpoints max]"
