@@ -204,5 +204,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 24,580 placed
      - die 2196.1 x 84.0
      - Top routed to GDS, section Run R7
+   * - R8
+     - R7 with an allowance for the tile's views at the tiles' clock pins in the flow (setup 60, hold 25 ps) and the scan inputs' late arrival (E5), from the clock tree
+     - GDS, not judged
+     - -4.5 (flow, with the allowance)
+     -
+     - -0.3 (flow, with the allowance)
+     - 0
+     -
+     -
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Run R8
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.

@@ -287,3 +287,38 @@ That line gives the scan inputs an unclocked late arrival of 0, so the flow time
 - Flat timing in functional mode at SS reads -11.9 ps on 31 endpoints (TNS -154.4 ps), against R7's -86.2 ps on 32. The scan-input paths now pass. What remains is the ``pcs_valid`` paths into ``u_stage_1`` of lanes 12 to 15 and 0 to 3, as in R7. Hold at SS is +28.1 ps. The other three sessions and E5's sign-off run were not made.
 
 The next top run takes this change in, and needs its whole sign-off run.
+
+Run R8: an allowance for the tile's views (built, not judged)
+--------------------------------------------------------------
+
+Cause. The top's sign-off times each tile by its Liberty views, and the flow by the same views. ``write_timing_model`` leaves ``set_timing_derate`` out of them: a slow view written from T9's routed database with the 5% derate set and one written with the derate at 1.0 came out byte for byte the same. At a tile's pin the top therefore reads the tile's share of a check (its input path and its clock tree) underated. Against flat timing of R7 with T9 that is 27.2 ps for setup at SS (``pcs_valid`` into lane 14's ``u_stage_1``: +13.3 ps at the top, -13.9 ps flat; 5% of the tile's 344 ps input path and 145 ps clock path is 24 ps, and the flat mean arrival, over every register, lies 7 ps after the top's) and 16.7 ps for hold at FF (``pcs_data[1450]`` into lane 7: +21.8 ps at the top, +5.1 ps flat). The clock-to-output arcs take the top's own cell derate, as flat timing does.
+
+Change. ``constraints/jablonec_thp_views.sdc`` gives the tiles' clock pins 60 ps of setup and 25 ps of hold uncertainty (the clock's 27 and 8 ps plus 33 and 17 ps for the view), and only the flow's constraints read it; sign-off reads the views with the specification's uncertainty, and flat timing judges the whole block. The flow's constraints also take in E5's unclocked late arrival at the scan inputs. R8 is the top built again from the clock tree with both (``make jablonec_thp-final``, 8 threads, commit 1cb7749; the flow files of that commit and of 9dbbe09 differ in comments only, and the clock-tree stage's stamp was written again for them).
+
+Result of the flow. The clock-tree stage put in 12,345 hold buffers (R7: 6,801), since the hold allowance lifts every tile input's hold target by 17 ps; the ECO stage added 21 more. The flow's final timing, with the allowance::
+
+    g_lane[1].u_tile/pcs_valid (lane_tile)  971.64  976.14   -4.50 (VIOLATED)   setup, SS
+    g_lane[0].u_tile/pcs_valid (lane_tile)  971.89  976.07   -4.18 (VIOLATED)
+    g_lane[11].u_tile/pcs_valid, [10], [12], [13], [15], [14]: -2.35 to -0.50
+    g_lane[6].u_tile/pcs_valid (lane_tile)  375.01  374.69   -0.31 (VIOLATED)   hold, FF
+    Final slow: tile clock pins 336.3 to 355.4 ps (mean 345.0), tile registers at mean 518.9 ps
+    Final slow: top registers 481.0 to 527.8 ps (mean 521.9, skew 46.8), tiles minus registers -3.0 ps
+
+So on ``pcs_valid`` the window between the setup and the hold target is nearly closed: the top's path there is three buffers, which the repair sized up (BUFx12f, BUFx6f) to meet both. Without the allowance these read +28.5 ps and +16.7 ps. Nothing else misses. The routed layout:
+
+.. image:: jablonec_thp_routed_r8.png
+
+Not yet run on R8: the sign-off run, flat timing, the own checks, the scan shift simulation and the power report. Until they have, R7 stays the top of record.
+
+Flat timing judges clock insertion
+----------------------------------
+
+The architecture measures insertion and skew on flat timing, and the project's clock tree report instead adds the tile's standalone arrivals (from the tile's own constraints and driving cell) to the top's arrivals at the tiles' clock pins. ``scripts/flat_timing.py`` now reads the late arrival at every edge-triggered register of each clock in the flat session, judges the largest against 595 ps and their spread against 100 ps, and lists each tile copy's least and most arrival in ``clock_insertion.rpt``. Run on R7 with T9 (functional mode, SS) it failed::
+
+    flat: routed func slow: setup WNS -86.2 ps, ...; clk insertion 513.5 to 597.1 ps (limit 595), skew 83.6 ps
+      (limit 100; 146.1 with the derates); ring_clk insertion 77.5 to 84.7 ps (limit 595), skew 7.3 ps ...
+    flat: FAIL func slow: setup, clk insertion
+
+The clock tree report read 589.4 ps on the same layout. In place the tile's tree sees about 45 ps of slew at its clock pin, where the trunk's last buffer drives two tiles through the M7 drops, and comes out some 8 ps slower than alone.
+
+Experiment E6 (set up, not built): branch ``e6`` moves the trunk's root buffer 32 um west of the clock port (``TOP_TRUNK_ROOT_WEST``), since the west half reached its tile pins about 16 ps after the east half in R7, most of it on the last span into the west eight-tile branch (31.3 ps against 22.3 ps, with 97 ps of slew at the branch's input).
