@@ -321,4 +321,4 @@ The architecture measures insertion and skew on flat timing, and the project's c
 
 The clock tree report read 589.4 ps on the same layout. In place the tile's tree sees about 45 ps of slew at its clock pin, where the trunk's last buffer drives two tiles through the M7 drops, and comes out some 8 ps slower than alone.
 
-Experiment E6 (set up, not built): branch ``e6`` moves the trunk's root buffer 32 um west of the clock port (``TOP_TRUNK_ROOT_WEST``), since the west half reached its tile pins about 16 ps after the east half in R7, most of it on the last span into the west eight-tile branch (31.3 ps against 22.3 ps, with 97 ps of slew at the branch's input).
+Experiment E6 (set up, not built; a local branch, not on main) moves the trunk's root buffer 32 um west of the clock port (``TOP_TRUNK_ROOT_WEST``), since the west half reached its tile pins about 16 ps after the east half in R7, most of it on the last span into the west eight-tile branch (31.3 ps against 22.3 ps, with 97 ps of slew at the branch's input).
