@@ -308,7 +308,16 @@ So on ``pcs_valid`` the window between the setup and the hold target is nearly c
 
 .. image:: jablonec_thp_routed_r8.png
 
-Not yet run on R8: the sign-off run, flat timing, the own checks, the scan shift simulation and the power report. Until they have, R7 stays the top of record.
+Flat timing of R8 with T9 in functional mode (``runs/r8_flat_excerpt.txt``)::
+
+    routed func slow: setup WNS 3.7 ps, 0 failing endpoints; hold WNS 27.7 ps; clk insertion 512.2 to 597.6 ps
+      (limit 595), skew 85.4 ps (limit 100; 147.8 with the derates)  -> FAIL func slow: clk insertion
+    routed func fast: setup WNS 205.7 ps; hold WNS 2.4 ps, 0 failing endpoints; clk insertion 381.0 to 432.8 ps,
+      skew 51.8 ps  -> PASS func fast
+
+With the allowance in the flow, flat setup at SS passes for the first time (R7: -86.2 ps; E5: -11.9 ps), and flat hold at FF holds (+2.4 ps, ``pcs_valid[6]`` into lane 6's ``u_control``). Insertion misses: lanes 0 to 7 reach 590.9 to 597.6 ps at their latest flops and lanes 8 to 15 577.8 to 582.3 ps, so the west half of the trunk still sets it, about 15 ps after the east half.
+
+Not yet run on R8: the sign-off run, flat timing in shift mode, the own checks, the scan shift simulation and the power report. Until they have, R7 stays the top of record.
 
 Flat timing judges clock insertion
 ----------------------------------
