@@ -317,7 +317,9 @@ Flat timing of R8 with T9 in functional mode (``runs/r8_flat_excerpt.txt``)::
 
 With the allowance in the flow, flat setup at SS passes for the first time (R7: -86.2 ps; E5: -11.9 ps), and flat hold at FF holds (+2.4 ps, ``pcs_valid[6]`` into lane 6's ``u_control``). Insertion misses: lanes 0 to 7 reach 590.9 to 597.6 ps at their latest flops and lanes 8 to 15 577.8 to 582.3 ps, so the west half of the trunk still sets it, about 15 ps after the east half.
 
-Not yet run on R8: the sign-off run, flat timing in shift mode, the own checks, the scan shift simulation and the power report. Until they have, R7 stays the top of record.
+In shift mode (``runs/r8_flat_excerpt.txt``) setup (+692.2 ps at SS) and hold (+32.7 ps at SS, +3.0 ps at FF) pass, and the clock check fails: some register clock pin of ``clk`` has no late arrival in shift mode, so the least arrival reads -inf and the skew inf (the spread with the derates, from the early arrivals, reads 115.7 ps at SS and 79.3 ps at FF). The check fails on it, as it should on an undefined figure, but does not yet name the pin; the cause was not traced.
+
+Not yet run on R8: the sign-off run, the own checks, the scan shift simulation and the power report. Until they have, R7 stays the top of record.
 
 Flat timing judges clock insertion
 ----------------------------------
