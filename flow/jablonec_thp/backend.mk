@@ -32,7 +32,10 @@ export TOP_TRUNK_SHIFT ?= w 18 e 35 ww 8 we 8 ew 2 ee 8
 # registers came later against the tiles' registers than the estimate gave, by 19.8 ps at SS and 18.2 ps at FF
 # (run R6: estimate -6.2 and +5.7 ps, routed -26.0 and -12.5 ps, tiles' minus top's registers). The balance aims
 # the estimate this much early at each corner.
-export TOP_TAP_ESTIMATE_BIAS ?= slow 20 fast 18
+# With the trunk's M6 spacing at four times the minimum and the feed on the east pair (experiment E7), the routed
+# offset fell short of the estimate by 10.9 ps at SS and 9.7 ps at FF (estimate 17.7 and 19.3 ps, routed 6.8 and
+# 9.6 ps), and the top's registers came out that much early against the tiles' registers.
+export TOP_TAP_ESTIMATE_BIAS ?= slow 11 fast 10
 export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/jablonec_thp_flow.sdc
 export TILE_VIEWS
 
