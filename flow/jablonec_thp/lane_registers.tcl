@@ -161,7 +161,14 @@ lappend moved [list $reset_register [expr {([$pin_box xMin] + [$pin_box xMax]) /
   [expr {$top_y - 4 * $row_height}]]
 foreach entry $moved {
   lassign $entry inst x y chain
-  foreach cell [lsort -unique [concat [list $inst] [lane_cone $inst] $chain]] {
+  # Stack the cells in name order. Sorting the odb handles themselves orders them by memory address, which
+  # changed between two builds of the same placement in different folders (the stacks came out in other rows).
+  set cells [dict create]
+  foreach cell [concat [list $inst] [lane_cone $inst] $chain] {
+    dict set cells [$cell getName] $cell
+  }
+  foreach name [lsort [dict keys $cells]] {
+    set cell [dict get $cells $name]
     $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $cell setPlacementStatus PLACED
     set y [expr {$y - $row_height}]
