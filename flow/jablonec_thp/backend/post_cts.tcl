@@ -63,42 +63,6 @@ foreach entry $::clock_sram_pins {
     [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
 
-# Give a register far from its leaf buffer a buffer of its own beside it
-# In run R10 the lane enable registers of lanes 0 and 15 stood 105 and 117 um from the leaf buffers that the tree
-# builder gave them, beside six registers of their neighbours (no other register is over 34 um from its buffer).
-# Lane 0's clock pin then read 64.1 ps of slew at TT, over sign-off's 60 ps, where the same net had read under
-# 51 ps in R9: the router took it a third longer. A buffer beside the register takes the long wire on its input,
-# whose limit is the Liberty's, and keeps the clock pin's wire short.
-set near_limit 60.0
-set near_cell BUFx4_ASAP7_75t_SL
-set near_pins {}
-estimate_parasitics -placement
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $leaf_nets [[$iterm getNet] getName]]} {
-    continue
-  }
-  set net [$iterm getNet]
-  if {[llength [$net getITerms]] < 3} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-  if {$distance > $near_limit} {
-    lappend near_pins [list $pin [$net getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance]
-  }
-}
-set near 0
-foreach entry $near_pins {
-  lassign $entry pin net_name x y distance
-  insert_buffer -net [get_nets $net_name] -load_pins [list $pin] -buffer_cell $near_cell -location [list $x $y] \
-    -buffer_name clock_near_[incr near]
-  puts [format "Clock tree: %s on a buffer of its own, %.1f um from its leaf buffer" [get_full_name $pin] $distance]
-}
-puts "Clock tree: $near registers put on buffers of their own"
-global_connect
-
 # Offset of the tiles' registers' mean arrival from the top's registers' at each corner, less the bias that
 # TOP_TAP_ESTIMATE_BIAS gives for it (the routed offset's shortfall against this estimate), and the worse of the two
 set ::tap_estimate_bias {slow 0.0 fast 0.0}
