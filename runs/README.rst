@@ -226,5 +226,38 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 30,006 final
      - die 2196.1 x 84.0
      - Top routed to GDS, section Run R9
+   * - R10
+     - experiment E8: R9 with the tap balance's bias at slow 11, fast 10 ps, from detailed routing (its tree and global route from the previous session)
+     - GDS, ``SIGNOFF FAIL`` (clock-pin slew 64.1 ps at TT on ``lane_active[0]``, limit 60); flat timing passes in both modes (insertion 573.6 ps, skew 69.1 ps)
+     - +35.2 (sign-off); -0.6 (flow, with the allowance)
+     - 0
+     - +10.2 (sign-off); +2.0 (flow, with the allowance)
+     - 0
+     - 0
+     - 27,275 final
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Run R10
+   * - E9
+     - R10's flow with the placement order fix and a clock buffer of their own for the far lane enable registers, ahead of the lift; from placement
+     - global route (stopped in detailed routing)
+     - -97.2 (global route, lane 14's enable)
+     -
+     - -1.4 (global route)
+     -
+     -
+     -
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Own clock buffers for the far lane enable registers
+   * - E10
+     - as E9 with the buffers after the tap balance
+     - clock tree (stopped)
+     - -16.1 (after repair)
+     -
+     - -7.8 (after repair)
+     -
+     -
+     -
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Own clock buffers for the far lane enable registers
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
