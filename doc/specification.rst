@@ -115,7 +115,7 @@ The tile's outline follows from its synthesized cell area at 58% utilization and
 
 The first placements replace the estimates. At three FFE taps the tile's core is 120.4 x 60.2 um (run T4), the lane pitch 133.344 um with 10.764 um channels between tiles, the top region 54 um wide and the die 2196.1 x 84.0 um (run P1). The row is therefore about 0.25 mm longer than the plan's estimate, because the tile synthesized to about 30,700 cells against the estimate of 24,000.
 
-The lane enable and tile reset wires run from the top region along the north channel to every tile in one cycle, up to about 1.03 mm to lanes 0 and 15. Each lane's ``lane_active`` register stands at the core's north edge together with the gates that feed it alone and the buffers and inverters that drive its tile pin alone. It stands under its ``lane_enable`` pin when the wire to its tile is at most 900 um, and is otherwise moved toward its tile by the excess, so that its input cycle carries part of the wire. With the registers under their pins, lane 15's enable missed its output cycle by 156 ps (run R2); moved by the excess over 750 um, lanes 0 and 15 kept over 200 ps in the output cycle and -26 and +49 ps in the input cycle (run R3). The register and its cells are stacked one row apart in the order of their names, so that two builds place them alike. The clock tree builder hangs the registers of lanes 0 and 15, which stand about 120 um from the others, on the leaf nets of their neighbours, about 105 um from the leaf buffer; that wire gave lane 0's clock pin 64.1 ps of slew at TT in run R10, over the 60 ps that a register's clock pin is allowed (see the run record Top routed to GDS, section Run R10).
+The lane enable and tile reset wires run from the top region along the north channel to every tile in one cycle, up to about 1.03 mm to lanes 0 and 15. Each lane's ``lane_active`` register stands at the core's north edge together with the gates that feed it alone and the buffers and inverters that drive its tile pin alone. It stands under its ``lane_enable`` pin when the wire to its tile is at most 900 um, and is otherwise moved toward its tile by the excess, so that its input cycle carries part of the wire. With the registers under their pins, lane 15's enable missed its output cycle by 156 ps (run R2); moved by the excess over 750 um, lanes 0 and 15 kept over 200 ps in the output cycle and -26 and +49 ps in the input cycle (run R3). The register and its cells are stacked one row apart in the order of their names, so that two builds place them alike. The clock tree builder hangs the registers of lanes 0 and 15, which stand about 120 um from the others, on the leaf nets of their neighbours, about 105 um from the leaf buffer; that wire gave lane 0's clock pin 64.1 ps of slew at TT in run R10, over the 60 ps that a register's clock pin is allowed (see the run record Top routed to GDS, section Run R10). In run R11, with the same tree, it read 45.2 ps. A sibling of the leaf buffer placed at such a register and fed from the leaf buffer's input net keeps the register at the tree's depth and moves the long wire to a net that routes on M6 and M7 (experiment E11: worst register clock pin 28.7 ps at TT); it is not yet in the flow.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -125,7 +125,7 @@ Tiles route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power, and
 Clocking
 --------
 
-``clk`` enters at the middle of the top region's north edge and feeds a balanced binary trunk along the north channel with 16 leaves at the tiles' clock pins, each leaf behind the same buffer count and nearly the same wire length (about 900 um). The trunk is balanced by delay, not by length: a span that runs back toward the buffer that drives it, beside the span that came out of that buffer, is 2 to 5 ps slower than its twin (the run record Top routed to GDS, section Trunk balance), so each branch point moves toward its driver, by 18 um (west) and 35 um (east) at the eight-tile branches and 8 um at the four-tile branches, except 2 um at the branch of lanes 8 to 11 (run R7). The top's registers take their clock from the trunk through a BUFx12 beside the branch of the innermost east pair (lanes 8 and 9); a BUFx4 there drove the span to the top region with 90 ps of slew at SS (run R6), and on the west pair (up to run R8) the feed's load put lanes 6 and 7 4.6 ps behind, where the west half already set the block's insertion. Delay buffers ahead of the registers' tap hold the top's registers at the tiles' registers' mean arrival, so that the top's own port budgets count from the same mean as the whole block's. The clock-tree stage sets them on estimated wires, aimed 11 ps (SS) and 10 ps (FF) early, the shortfall of routed R9 against its estimate (20 and 18 ps up to R9, from R6). Each delay buffer moves the estimate by about 13 ps at SS, and the routed shortfall differs from one routing of the trunk to the next (R10: 17.7 ps at SS), so the top's registers land within about 10 to 15 ps of the tiles' mean, not closer. Routing still moves a trunk span by up to 8 ps where the router puts a returning span beside it (run R7, west half). The trunk runs on M6 at the minimum width with four times the minimum spacing (0.128 um, run R9; double spacing up to R8 let a returning span couple up to 8.8 fF into the span beside it) and drops to the tiles on M7 with double spacing. The plan's double width is not legal on ASAP7, whose rules forbid even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the extraction rules model only the minimum width. Its buffers sit at the branch points and are repeated about every 200 um between them, because an unbuffered 500 um branch takes about 240 ps with a slew beyond the Liberty tables. Trunk buffers and the tile's root buffers are SLVT. The tile's tree is built from LVT buffers, and the tile's Vt stage swaps them to SLVT and its clock gates from RVT to LVT on the routed tile, which needs no routing because the kit's Vt twins share their layout. After the tree builder, the tile's flow takes out the root buffer that it puts under each clock gate and sizes the gate to drive the gated tree itself (ICGx3 or ICGx4, SLVT), and takes out the root buffer behind the tile's clock pin together with the first delay buffer of each chain at the pin, so that the trunk's last buffer drives the tree's second level. Taking out the second level as well would put the clock gates' clock pins on the port's net, where the tile's own driving cell gives them more slew than sign-off allows a register's clock pin (60 ps at typical), so it stays.
+``clk`` enters at the middle of the top region's north edge and feeds a balanced binary trunk along the north channel with 16 leaves at the tiles' clock pins, each leaf behind the same buffer count and nearly the same wire length (about 900 um). The trunk is balanced by delay, not by length: a span that runs back toward the buffer that drives it, beside the span that came out of that buffer, is 2 to 5 ps slower than its twin (the run record Top routed to GDS, section Trunk balance), so each branch point moves toward its driver, by 18 um (west) and 35 um (east) at the eight-tile branches and 8 um at the four-tile branches, except 2 um at the branch of lanes 8 to 11 (run R7). The top's registers take their clock from the trunk through a BUFx12 beside the branch of the innermost east pair (lanes 8 and 9); a BUFx4 there drove the span to the top region with 90 ps of slew at SS (run R6), and on the west pair (up to run R8) the feed's load put lanes 6 and 7 4.6 ps behind, where the west half already set the block's insertion. Delay buffers ahead of the registers' tap hold the top's registers at the tiles' registers' mean arrival, so that the top's own port budgets count from the same mean as the whole block's. The clock-tree stage sets them on estimated wires, aimed 11 ps (SS) and 10 ps (FF) early, the shortfall of routed R9 against its estimate (20 and 18 ps up to R9, from R6). Each delay buffer moves the estimate by about 13 ps at SS, and the routed shortfall differs from one routing of the trunk to the next (R10: 17.7 ps at SS), so the top's registers land within about 10 to 15 ps of the tiles' mean, not closer. Routing still moves a trunk span by up to 8 ps where the router puts a returning span beside it (run R7, west half). On the placement of run R11 the router took the last span into the west eight-tile branch off M6 to M4 at 15 places, which made lanes 0 to 7 about 17 ps late and moved the block's mean register arrival, from which the ``pcs_valid`` budgets count, 9.6 ps later (the run record Top routed to GDS, section The west half's span into its eight-tile branch); the trunk's wires are not fixed by script. The trunk runs on M6 at the minimum width with four times the minimum spacing (0.128 um, run R9; double spacing up to R8 let a returning span couple up to 8.8 fF into the span beside it) and drops to the tiles on M7 with double spacing. The plan's double width is not legal on ASAP7, whose rules forbid even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the extraction rules model only the minimum width. Its buffers sit at the branch points and are repeated about every 200 um between them, because an unbuffered 500 um branch takes about 240 ps with a slew beyond the Liberty tables. Trunk buffers and the tile's root buffers are SLVT. The tile's tree is built from LVT buffers, and the tile's Vt stage swaps them to SLVT and its clock gates from RVT to LVT on the routed tile, which needs no routing because the kit's Vt twins share their layout. After the tree builder, the tile's flow takes out the root buffer that it puts under each clock gate and sizes the gate to drive the gated tree itself (ICGx3 or ICGx4, SLVT), and takes out the root buffer behind the tile's clock pin together with the first delay buffer of each chain at the pin, so that the trunk's last buffer drives the tree's second level. Taking out the second level as well would put the clock gates' clock pins on the port's net, where the tile's own driving cell gives them more slew than sign-off allows a register's clock pin (60 ps at typical), so it stays.
 
 .. list-table:: Insertion budget at SS, every mode
    :header-rows: 1

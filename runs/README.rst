@@ -259,5 +259,27 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      -
      - die 2196.1 x 84.0
      - Top routed to GDS, section Own clock buffers for the far lane enable registers
+   * - R11
+     - ``make signoff`` from a clean clone of commit 1f8a51a (the committed flow: R10's with the placement order fix), both levels from RTL; the tile came out as T9
+     - GDS, ``SIGNOFF PASS`` (30 checks); flat timing misses setup at SS by 0.5 ps (``pcs_valid[10]``, ``[11]``), insertion 591.4 ps, skew 91.8 ps; top of record
+     - +35.7 (sign-off); +16.2 (flow, with the allowance); -0.5 (flat)
+     - 0
+     - +3.2 (sign-off); -17.5 (flow, with the allowance); +2.0 (flat)
+     - 0
+     - 0
+     - 30,155 final
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Run R11
+   * - E11
+     - R11's placement and flow with a sibling of the leaf buffer for each register over 60 um from its leaf buffer, from the clock tree
+     - GDS; sign-off's timing group alone passes (clock-pin slew 28.7 ps at TT); not adopted
+     - +36.9 (sign-off timing group); +6.1 (flow, with the allowance)
+     -
+     - +3.5 (sign-off timing group); -16.3 (flow, with the allowance)
+     - 0
+     - 0
+     -
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Experiment E11
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
