@@ -34,7 +34,7 @@ Each tile is a seven-stage pipeline, so the lane latency ``L`` is 7 cycles in ev
 
 Within a block the precoder is a chain of 96 affine maps over the integers modulo 4, ``p -> a[n] - t*p``. The pipeline computes it as a parallel prefix, ``p[i] = (A[i] + M[i] * p_prev) mod 4`` with ``M[i] = (-t)^(i+1) mod 4``, so the only loop is the one-cycle recursion from the ``p_prev`` register through the fan-out to all 96 symbols and back from ``p[95]``. Stage 2 holds the up-sweep and stage 3 the down-sweep of a Brent-Kung prefix. Each group of 12 symbols keeps its own copy of the block's ``t`` and of ``p_prev``, so that no register drives all 96 symbols. The FFE runs one block behind the precoder, because the pre-cursor of symbol 95 is symbol 0 of the next block. The rounding offset of +2 is folded into the sum's bias, so stage 6 holds the rounded value and stage 7 only clips it. Each FFE term is a select of ``c`` or ``3c``, precomputed when the coefficients load, and a conditional negate whose +1 goes into the adder's carry-in.
 
-``FFE_TAPS`` is 3. The plan started at 4 and allowed 3 to 5 once trial synthesis was in, with the value chosen to bring the tile nearest its estimate of 24,000 cells. The tile synthesized to 35,514 cells at 4 taps, 30,843 at 3 and 42,878 at 5 (flow synthesis, before placement), so 3 taps is nearest. Throughput does not depend on the choice. The run table records the runs that decided it.
+``FFE_TAPS`` is 3. The plan started at 4 and allowed 3 to 5 once trial synthesis was in, with the value chosen to bring the tile nearest its estimate of 24,000 cells. The tile synthesized to 35,514 cells at 4 taps, 30,843 at 3 and 42,878 at 5 (flow synthesis, before placement), so 3 taps is nearest. Throughput does not depend on the choice. The run table records the runs that decided it. The locked ``cells`` limits (48,000 for the tile and 20,000 for the top) are ceilings on the synthesized size at twice each level's estimate, because synthesis settings alone move the count by about half, and are not estimates. Against the estimate of 24,000, the tile measures 30,729 synthesized cells at ``FFE_TAPS = 3``, the lowest value allowed (sign-off's size check, tile run T9), and the top 4,274 against its 10,000 (run R11).
 
 Coefficients
 ~~~~~~~~~~~~

@@ -93,3 +93,8 @@ max = 11
 [[goal]]
 figure = "bench_reenable_cycles"
 max = 32
+
+# Outline at RTL freeze: sixteen tiles at 58% utilization and 2:1, one row, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 184411

@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 58% utilization, 2:1 aspect
+[[goal]]
+figure = "die_area_um2"
+max = 7646
