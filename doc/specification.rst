@@ -1,7 +1,7 @@
 JABLONEC-THP specification
 ==========================
 
-JABLONEC-THP is the transmit precoder of one 16-lane transmitter row of a 102.4T switch. Each lane takes 96 PAM4 symbols per cycle from the PCS, precodes them with a modulo-4 Tomlinson-Harashima precoder aimed at a per-lane one-tap integer target, shapes them with a four-tap FFE that has its own coefficients for each of the four sub-DAC phases, and drives 96 six-bit DAC codes per cycle into the lane's analog slice. The block runs at 1.107 GHz (903 ps) on ASAP7 and is delivered as one hard macro, of which the die carries 32.
+JABLONEC-THP is the transmit precoder of one 16-lane transmitter row of a 102.4T switch. Each lane takes 96 PAM4 symbols per cycle from the PCS, precodes them with a modulo-4 Tomlinson-Harashima precoder aimed at a per-lane one-tap integer target, shapes them with a three-tap FFE (``FFE_TAPS`` = 3, see below) that has its own coefficients for each of the four sub-DAC phases, and drives 96 six-bit DAC codes per cycle into the lane's analog slice. The block runs at 1.107 GHz (903 ps) on ASAP7 and is delivered as one hard macro, of which the die carries 32.
 
 The block has two levels. Sixteen copies of the hardened tile ``lane_tile`` each carry one lane's datapath. The top, ``jablonec_thp``, places the tiles in one row and holds the register-ring controller and its crossing, the coefficient store, the capture buffer, lane enables and gating control, the reset synchronizers and the clock trunk.
 
