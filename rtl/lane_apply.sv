@@ -25,7 +25,10 @@ module lane_apply (
   assign tag_now = accept & pending;
 
   // The tagged block carries the shadow target, and so does every later block
-  assign block_target = tag_now ? shadow_target : entry_target;
+  // Select on pending alone, to keep pcs_valid out of the eight target copies
+  // of stage 1. A bubble then carries the shadow target while an apply is
+  // pending, which is harmless, because a bubble's target is never read.
+  assign block_target = pending ? shadow_target : entry_target;
 
   // Load the active set as the tagged block enters stage 5
   assign commit = active & tag[4];
