@@ -66,6 +66,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # Snap to whole rows and sites
 set height [expr {$rows * $row_height}]
 set width [expr {round($aspect * $height / $site_width) * $site_width}]
+puts [format "Tile sizing: the netlist alone asks for %d rows, a core of %.3f x %.3f um" $rows $width $height]
+
+# Keep the frozen core
+# The outline is part of the block's interface with the chip, so the core stays at the 223 rows of 2230 sites that
+# this sizing gave at RTL freeze (tile run T9). A later netlist that moves the cell area by a percent or so changes
+# the utilization instead, which the floorplan check holds to 58 +- 1%.
+set rows 223
+set height [expr {$rows * $row_height}]
+set width [expr {2230 * $site_width}]
 set core_x [expr {$margin}]
 set core_y [expr {$margin}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $core_y [expr {$core_x + $width}] [expr {$core_y + $height}]]
