@@ -41,6 +41,8 @@ Coefficients
 
 The tile holds a shadow set and an active set of the four phase words. The top's loader writes the shadow set and then sends an apply, which tags one block. That block carries the new ``t`` through stages 1 to 4, and the active FFE set loads from the shadow set as it enters stage 5. Exactly one block boundary therefore separates the old set from the new one in both the precoder and the FFE. A block that is tagged and then dropped by a disable leaves the active set unchanged, and the apply tags the first valid block after re-enable, unless the loader has begun a newer commit. The loader begins each commit with a cancel message at least five cycles before its first shadow word. A tagged block reaches stage 5 within four cycles, so the shadow set under a tagged block never changes.
 
+Stage 1 takes each block's ``t`` from the apply logic. While an apply is pending, that is the shadow set's ``t``, and otherwise the entry target, which is the ``t`` of the last tagged block, the active set's after a disable dropped a tagged block, or 0 after a reset. The choice depends on the pending apply alone and not on ``pcs_valid``. An accepted block that meets a pending apply is the tagged block and carries the shadow ``t``, as it must. A bubble can carry the shadow ``t`` into stage 1 while an apply waits, and no output depends on it, because stage 2 takes a block from stage 1 only when its valid bit is set, or under reset, which clears every valid bit. ``pcs_valid`` therefore reaches only the lane's first valid bit and the apply's tag, pending, re-tag and entry-target registers, all at the port, and not the eight target copies of stage 1 (section Timing budgets).
+
 Lane enable and gating
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -193,9 +195,37 @@ Timing budgets
      - input 200 ps
      - tied at the top, so no edge arrives; the figure keeps the port timed and leaves its compare logic time to reach the clock-gate enables
 
+The PCS budget leaves the tile 903 - 430 = 473 ps from its pin to the data pin of its first register, and that share must also cover the register's setup time, the setup uncertainty of 27 ps and the time by which the register's clock arrives before the tile's mean. ``pcs_data`` crosses only its input and hold buffers into stage 1. ``pcs_valid`` crosses four gates on T9's netlist (accept, tag and the register's load select) into the six registers named in section Coefficients. On the layout of tile run T9 this path takes 232.5 ps at SS to the pending flag, whose clock comes 35.6 ps before the mean, against 153.9 ps for the slowest ``pcs_data`` bit. Up to runs T9 and R11, ``pcs_valid`` also selected the ``t`` of the eight target copies of stage 1. That path took 351.4 ps through five gates spread over the tile's width and left 20.1 ps. It set the worst setup of both levels, and flat timing of R11 missed setup on it by 0.5 ps. Both inputs now end in registers at the port, so one budget of 430 ps with a minimum of 0, as derived above, serves both. The block's 361 ps is unchanged.
+
+.. list-table:: Slack of the PCS inputs on the layouts of runs T9 and R11, read by endpoint
+   :header-rows: 1
+
+   * - Path
+     - Tile, setup at SS
+     - Tile, hold at FF
+     - Flat, setup at SS
+     - Flat, hold at FF
+   * - ``pcs_valid`` to the target copies of stage 1 (no longer present)
+     - +20.1 ps
+     - +64.0 ps
+     - -0.5 ps (lane 10)
+     - +35.3 ps (lane 4)
+   * - ``pcs_valid`` to the registers it keeps
+     - +154.4 ps (pending flag)
+     - +31.2 ps (valid bit)
+     - +134.4 ps (pending flag, lane 10)
+     - +2.0 ps (valid bit, lane 4)
+   * - ``pcs_data``
+     - +251.1 ps
+     - +17.0 ps
+     - +171.3 ps (lane 3)
+     - +27.2 ps (lane 4)
+
+Taking out the target copies leaves the hold path as it was, since the lane's first valid bit stays ``pcs_valid``'s earliest register. Hold was narrow because setup was. In run R11 the top's hold repair could not add the 27 ps that lane 4 needed at FF, because that delay would have cost about 40 ps of the 41 ps that the path had left at SS (the run record Top routed to GDS, section The west half's span into its eight-tile branch). With about 134 ps left at SS, the repair can add it. The next built run should therefore read flat setup at SS on ``pcs_valid`` of about +95 ps or more (134.4 ps, less at most the 37 ps at SS that about 25 ps more hold delay at FF costs on lanes 0 to 7), and flat hold at FF of about +25 ps, close to the +27.2 ps of ``pcs_data``, since the top's flow repairs hold to 10 ps over its 17 ps allowance for the tile views. These figures are expectations drawn from the layouts of T9 and R11. The measurement comes from the next built run.
+
 Both levels are timed at SS 0.63 V 100 C with 5% OCV and at FF for hold, with a setup uncertainty of 27 ps and a hold uncertainty of 8 ps. Crossings between ``clk`` and ``ring_clk`` keep a bounded delay of at most one core period (``set_max_delay`` with the hold check removed), since every crossing ends in a synchronizer.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the ``rtl/`` files of commit f2e5ec3 (``FFE_TAPS = 3``), unchanged since. The first full pass of both levels through routing and sign-off called for no RTL change: the misses it found lie in the clock trees, the repair and the bench, and are listed in ``signoff/pending``. The die outline read from the routed top (runs R1 to R4, unchanged between them) is 2196.144 x 83.970 um, 0.1844 mm2, and is fixed as a target from here on. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the line and branch coverage of at least 90% is held by CI.
+The RTL was frozen at the ``rtl/`` files of commit f2e5ec3 (``FFE_TAPS = 3``). The first full pass of both levels through routing and sign-off called for no RTL change: the misses it found lie in the clock trees, the repair and the bench, and are listed in ``signoff/pending``. One change followed, for a report: flat timing of run R11 missed setup on ``pcs_valid`` into the target copies of stage 1, and commit e812e08 takes ``pcs_valid`` out of the block's target select (sections Coefficients and Timing budgets). Outputs are unchanged for every input sequence, since only the ``t`` that a bubble carries into stage 1 differs. The die outline read from the routed top (runs R1 to R4, unchanged between them) is 2196.144 x 83.970 um, 0.1844 mm2, and is fixed as a target from here on. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit, and the line and branch coverage of at least 90% is held by CI.
