@@ -223,7 +223,7 @@ The PCS budget leaves the tile 903 - 430 = 473 ps from its pin to the data pin o
 
 Taking out the target copies leaves the hold path as it was, since the lane's first valid bit stays ``pcs_valid``'s earliest register. Hold was narrow because setup was. In run R11 the top's hold repair could not add the 27 ps that lane 4 needed at FF, because that delay would have cost about 40 ps of the 41 ps that the path had left at SS (the run record Top routed to GDS, section The west half's span into its eight-tile branch). With about 100 ps left at SS, the repair can add it.
 
-The number of gates between ``pcs_valid`` and the pending flag is synthesis's choice. T9's netlist has four, and the netlist synthesized from the current RTL has seven, 193.2 ps at SS with ideal clocks and no wires against 158.1 ps in T9's, so the new tile should keep about 35 ps less than the +154.4 ps above. The next built run should therefore read flat setup at SS on ``pcs_valid`` of about +60 ps or more (134.4 ps, less 35 ps for the deeper mapping and at most 37 ps at SS for the 25 ps of hold delay at FF that lanes 0 to 7 still need), and flat hold at FF of about +25 ps, close to the +27.2 ps of ``pcs_data``, since the top's flow repairs hold to 10 ps over its 17 ps allowance for the tile views. These figures are expectations drawn from the layouts of T9 and R11 and from the new netlist before placement. The measurement comes from the next built run.
+The number of gates between ``pcs_valid`` and the pending flag is synthesis's choice. T9's netlist has four, and the netlist that the flow's synthesis makes of commit e812e08 has seven, 193.2 ps at SS with ideal clocks and no wires against 158.1 ps in T9's, so the new tile should keep about 35 ps less than the +154.4 ps above. The next built run should therefore read flat setup at SS on ``pcs_valid`` of about +60 ps or more (134.4 ps, less 35 ps for the deeper mapping and at most 37 ps at SS for the 25 ps of hold delay at FF that lanes 0 to 7 still need), and flat hold at FF of about +25 ps, close to the +27.2 ps of ``pcs_data``, since the top's flow repairs hold to 10 ps over its 17 ps allowance for the tile views. These figures are expectations drawn from the layouts of T9 and R11 and from the new netlist before placement. The measurement comes from the next built run.
 
 Both levels are timed at SS 0.63 V 100 C with 5% OCV and at FF for hold, with a setup uncertainty of 27 ps and a hold uncertainty of 8 ps. Crossings between ``clk`` and ``ring_clk`` keep a bounded delay of at most one core period (``set_max_delay`` with the hold check removed), since every crossing ends in a synchronizer.
 
