@@ -229,3 +229,6 @@ ci-layout:
 
 # Back-end stages of each level
 include mk/lane_tile_backend.mk mk/jablonec_thp_backend.mk mk/own_checks.mk mk/scan.mk mk/analysis.mk mk/signoff.mk
+
+# Hand-off views, after make signoff: make handoff
+include mk/handoff.mk

@@ -32,12 +32,13 @@ ANALYSIS_VIEW_RUN = OMP_NUM_THREADS=1 VIEW_STAGE=$(ANALYSIS_STAGE) PLATFORM_DIR=
 .PHONY: analysis-views power-report flat-timing flat-timing-func-slow flat-timing-func-fast \
   flat-timing-shift-slow flat-timing-shift-fast analysis-clean
 
-# Write each level's netlist and parasitics from its database
+# Write each level's netlist and parasitics from its database, and record the databases' content in
+# sources.sha256, so that the hand-off views reuse these views only while the databases are unchanged
 analysis-views:
 	@test -f $(ANALYSIS_TILE_ODB) || { echo "analysis: FAIL no $(ANALYSIS_STAGE) tile: $(ANALYSIS_TILE_ODB) missing"; exit 1; }
 	@test -f $(ANALYSIS_TOP_ODB) || { echo "analysis: FAIL no $(ANALYSIS_STAGE) top: $(ANALYSIS_TOP_ODB) missing"; exit 1; }
 	mkdir -p $(ANALYSIS_VIEWS)
-	rm -f $(ANALYSIS_VIEWS)/*.v $(ANALYSIS_VIEWS)/*.spef $(ANALYSIS_VIEWS)/*.log
+	rm -f $(ANALYSIS_VIEWS)/*.v $(ANALYSIS_VIEWS)/*.spef $(ANALYSIS_VIEWS)/*.log $(ANALYSIS_VIEWS)/sources.sha256
 	VIEW_ODB=$(ANALYSIS_TILE_ODB) VIEW_LIBERTY='$(ANALYSIS_TT_LIBERTY)' VIEW_SPEF=$(ANALYSIS_VIEWS)/lane_tile.spef \
 	  VIEW_NETLIST=$(ANALYSIS_VIEWS)/lane_tile.v $(ANALYSIS_VIEW_RUN) | tee $(ANALYSIS_VIEWS)/lane_tile.log
 	VIEW_ODB=$(ANALYSIS_TOP_ODB) VIEW_LIBERTY='$(ANALYSIS_TT_LIBERTY) $(ANALYSIS_MACRO_LIBERTY)' \
@@ -47,6 +48,7 @@ analysis-views:
 	test -s $(ANALYSIS_VIEWS)/lane_tile.v && test -s $(ANALYSIS_VIEWS)/jablonec_thp.v
 	python3 scripts/flat_parasitics.py $(ANALYSIS_VIEWS)/jablonec_thp.spef $(ANALYSIS_VIEWS)/lane_tile.spef \
 	  $(ANALYSIS_VIEWS)/jablonec_thp.v $(ANALYSIS_VIEWS)/flat.spef
+	sha256sum $(ANALYSIS_TILE_ODB) $(ANALYSIS_TOP_ODB) > $(ANALYSIS_VIEWS)/sources.sha256
 
 # Simulate the bench's workload on the netlists and report power at the three loads
 power-report: analysis-views
