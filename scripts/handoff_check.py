@@ -72,7 +72,7 @@ class Check:
 
     def run(self, part, command, environment=None):
         """Run one tool session, echo its check lines, and return them, or None when the session fails."""
-        log_path = self.work / f"{part.replace(' ', '_')}.log"
+        log_path = self.work / (re.sub(r"[^\w.]+", "_", part) + ".log")
         started = time.time()
         with open(log_path, "w") as log:
             process = subprocess.run(command, cwd=ROOT, env={**os.environ, **(environment or {})},
@@ -91,7 +91,8 @@ class Check:
                 rejected.append(line.strip())
         minutes = (time.time() - started) / 60
         if process.returncode != 0 or rejected:
-            reason = rejected[0] if rejected else f"exit status {process.returncode}"
+            failures = [line for line in reported if " FAIL " in line]
+            reason = rejected[0] if rejected else failures[0] if failures else f"exit status {process.returncode}"
             self.result(part, False, f"{reason} ({len(rejected)} rejected lines; {log_path})")
             return None
         print(f"check: {part}: session passed in {minutes:.1f} min", flush=True)
@@ -202,11 +203,12 @@ def readback(check, build, missing):
         if needed or absent:
             check.result(part, False, f"not run: missing {' '.join(needed + absent)}")
             continue
+        # Link a netlist with power pins to the LEF alone, since the SRAMs' Liberty has no power pins
         environment = {
             "CHECK_NETLIST": str(check.view(netlist)),
             "CHECK_TOP": level,
             "CHECK_LEF": " ".join(str(path) for path in setup["lef"]),
-            "CHECK_LIBERTY": " ".join(str(path) for path in setup["liberty"]),
+            "CHECK_LIBERTY": "" if power_pins else " ".join(str(path) for path in setup["liberty"]),
             "CHECK_ROUTED": str(setup["routed"]),
             "CHECK_POWER_PINS": "1" if power_pins else "0",
             "CHECK_SPEF": str(check.view(spef)) if spef else "",
@@ -280,10 +282,10 @@ def timing(check, missing):
         lines = 0
         for line in reported:
             match = re.match(r"check: liberty: \w+ (\S+) (setup|hold) (\d+) of (\d+) ports timed, worst slack (\S+) "
-                             r"ps, arrival (\S+) ps", line)
+                             r"ps at (\S+), arrival (\S+) ps", line)
             if not match:
                 continue
-            group, kind, timed, ports, slack, arrival = match.groups()
+            group, kind, timed, ports, slack, _, arrival = match.groups()
             figures[(corner, group, kind)] = (slack, arrival)
             lines += 1
             if timed != ports or slack == "none":

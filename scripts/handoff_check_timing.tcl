@@ -40,12 +40,16 @@ foreach {group direction clock budget} $::env(CHECK_BUDGETS) {
                  -endpoint_path_count 1 -unique_paths_to_endpoint]
     set timed [lsort -unique [lmap path $paths {get_full_name [get_property $path [expr {
       $direction eq "input" ? "startpoint" : "endpoint"}]]}]]
-    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    set worst none
     set arrival none
+    set port none
     if {[llength $paths]} {
-      set arrival [format %.1f [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]]
+      set path [lindex $paths 0]
+      set worst [format %.1f [get_property $path slack]]
+      set arrival [format %.1f [get_property [lindex [get_property $path points] end] arrival]]
+      set port [get_full_name [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]]
     }
     puts "check: liberty: $corner $group [expr {$check eq "max" ? "setup" : "hold"}]\
-      [llength $timed] of [llength $ports] ports timed, worst slack $worst ps, arrival $arrival ps"
+      [llength $timed] of [llength $ports] ports timed, worst slack $worst ps at $port, arrival $arrival ps"
   }
 }
