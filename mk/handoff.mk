@@ -45,7 +45,7 @@ handoff-views: $(HANDOFF)/gds.done $(HANDOFF)/lef.done $(HANDOFF)/netlist.done $
 # other views are written again here.
 $(HANDOFF)/analysis.done: FORCE
 	@mkdir -p $(HANDOFF)
-	@recorded=$$(cut -d' ' -f1 $(HANDOFF_ANALYSIS)/sources.sha256 2>/dev/null | tr '\n' ' '); \
+	@recorded=$$(cat $(HANDOFF_ANALYSIS)/sources.sha256 2>/dev/null | cut -d' ' -f1 | tr '\n' ' ' || true); \
 	current=$$(sha256sum $(HANDOFF_TILE_ODB) $(HANDOFF_TOP_ODB) | cut -d' ' -f1 | tr '\n' ' '); \
 	if [ "$$recorded" = "$$current" ]; then \
 	  echo "handoff: analysis views in $(HANDOFF_ANALYSIS) come from the judged databases"; \

@@ -12,6 +12,8 @@ import sys
 import time
 from pathlib import Path
 
+import klayout.db as db
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from flat_timing import CORNER_TAGS, corner_liberty  # noqa: E402
 
@@ -91,9 +93,15 @@ class Check:
                 rejected.append(line.strip())
         minutes = (time.time() - started) / 60
         if process.returncode != 0 or rejected:
-            failures = [line for line in reported if " FAIL " in line]
-            reason = rejected[0] if rejected else failures[0] if failures else f"exit status {process.returncode}"
-            self.result(part, False, f"{reason} ({len(rejected)} rejected lines; {log_path})")
+            failures = [line.split(" FAIL ", 1)[1] for line in reported
+                        if " FAIL " in line and " FAIL with " not in line]
+            if rejected:
+                reason = f"{rejected[0]} ({len(rejected)} lines rejected"
+            elif failures:
+                reason = f"{failures[0]} ({len(failures)} failures"
+            else:
+                reason = f"exit status {process.returncode} ("
+            self.result(part, False, f"{reason}; {log_path})")
             return None
         print(f"check: {part}: session passed in {minutes:.1f} min", flush=True)
         return reported
@@ -124,8 +132,6 @@ def layout(check, routed_top, missing):
 
 
 def gds(check, outline, missing):
-    import klayout.db as db
-
     if "gds/jablonec_thp.gds" in missing or outline is None:
         check.result("gds", False, "not run: the GDS or the routed outline is missing")
         return

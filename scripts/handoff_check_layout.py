@@ -1,8 +1,7 @@
 # Hand-off abstract against the routed block
 
-# Run by scripts/handoff_check.py under openroad -python. Reads the routed database and the abstract, compares
-# the outline, every pin's layers and shapes, the power pins and the obstructions, and writes the outline and the
-# tile copies' places for the GDS check.
+# Run by scripts/handoff_check.py under openroad -python, which gives the routed top, the kit's technology LEF,
+# the abstract and a file for the outline that the GDS check reads.
 
 import json
 import os

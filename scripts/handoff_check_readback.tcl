@@ -1,7 +1,6 @@
 # Hand-off netlist, parasitics and constraints read back
 
-# Run by scripts/handoff_check.py, one netlist a session. Links the netlist against the kit's cells, counts its
-# instances against the routed database, and reads the level's parasitics and a mode's constraints onto it.
+# Every CHECK_* variable comes from scripts/handoff_check.py, which reads one netlist a session.
 set netlist $::env(CHECK_NETLIST)
 set top $::env(CHECK_TOP)
 puts "check: readback: $netlist"

@@ -1,7 +1,6 @@
 # Hand-off timing model against the port budgets
 
-# Run by scripts/handoff_check.py, one model a session. Instantiates the model in a wrapper with every port of
-# the block, and times each budgeted port group from the mean register arrival that the model's header gives.
+# Every CHECK_* variable comes from scripts/handoff_check.py, which reads one model a session.
 set corner $::env(CHECK_CORNER)
 puts "check: liberty: $::env(CHECK_MODEL)"
 

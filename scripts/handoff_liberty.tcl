@@ -1,6 +1,6 @@
 # Timing model of the whole block at one corner
 
-# Every HANDOFF_* variable comes from scripts/handoff_liberty.py, which runs one corner a session: with several
+# Every HANDOFF_* variable comes from scripts/handoff_timing.py, which runs one corner a session: with several
 # corners loaded, the fast model would get the slow clock-to-output.
 set corner $::env(HANDOFF_CORNER)
 puts "liberty: $corner corner, [llength $::env(HANDOFF_LIBERTY)] Liberty files"

@@ -1,8 +1,7 @@
 # Interface constraints of one mode
 
-# Reads the routed top as sign-off reads it (the tiles by their views, parasitics at each corner), finds the
-# registers that the committed constraints count port budgets from, and writes the constraints with those
-# registers named, so that they read in any timer without the sign-off command's helper.
+# Every HANDOFF_* variable comes from scripts/handoff_timing.py. The session reads the routed top as sign-off
+# reads it, the tiles by their views and the parasitics at both corners.
 set mode $::env(HANDOFF_MODE)
 set source_sdc $::env(HANDOFF_SOURCE_SDC)
 puts "sdc: $mode mode from $source_sdc"
