@@ -133,7 +133,7 @@ The check
 
 ``scripts/handoff_check.py`` runs after the views and fails on any missing or empty file, on any error or warning that a reader gives about a view, and on any line of its own inputs that it can't parse. Warnings about the kit's own files are listed in the script with their reason and pass. Its parts are the inventory, the abstract against the routed database, the GDS, the parasitics, a readback of each netlist (the top's with the parasitics and each mode's constraints), each model's timing, and the order of the two corners. It writes ``check/summary.txt`` with one verdict a part.
 
-``make handoff-check-bad`` runs the same check on a copy of the views with four faults: ``pcs_data[0]`` moved by one M3 pitch in the abstract, a line that is no Liberty in the SS model, the tile's GDS in place of the block's, and the tile's TT parasitics missing. The target must fail, naming each fault. On R11 it failed as follows, while the check of ``make handoff`` on the same views passed all 13 parts:
+``make handoff-check-bad`` runs the same check on a copy of the views with four faults: ``pcs_data[0]`` moved by one M3 pitch in the abstract, a line that is no Liberty in the SS model, the tile's GDS in place of the block's, and the tile's TT parasitics missing. The target must fail, naming each fault. On R11 it failed as follows (log paths left out), while the check of ``make handoff`` on the same views passed all 13 parts:
 
 ::
 
@@ -143,7 +143,7 @@ The check
     check: FAIL spef lane_tile: not run: a corner's parasitics are missing
     check: FAIL liberty slow: Error: 164 .../handoff_bad/liberty/jablonec_thp_slow.lib line 118, syntax error
     check: FAIL corners: not run: a model's dac_code timing is missing
-    check: FAIL 6 of 13 parts (inventory, lef, gds, spef lane_tile, liberty slow, corners) in 2.7 min
+    check: FAIL 6 of 13 parts (inventory, lef, gds, spef lane_tile, liberty slow, corners) in 3.1 min
 
 The check does not judge timing. The models' slacks show that every budgeted port is timed through the model, and sign-off and flat timing judge the block. It does not compare the netlists' connectivity with the routed database beyond the instance count, nor the GDS's shapes beyond the tile cell and the outline, and it does not run DRC or LVS on the views.
 
