@@ -69,7 +69,8 @@
       "+test=capture",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=cut_reads"
+      "+test=cut_reads",
+      "+test=resets +ring_period_ns=8.06 +ring_phase_ns=0.5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,6 +91,12 @@ module jablonec_thp_tb;
   // Clocks
   int period_ps;
   int high_ps;
+  real ring_period_ns;
+  real ring_phase_ns;
+  int ring_half_ps;
+  int ring_phase_ps;
+  real core_reset_ns;
+  real ring_reset_ns;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -106,12 +112,22 @@ module jablonec_thp_tb;
   end
 
   // Start the ring clock at an odd phase
+  // A run may move the ring against clk with +ring_phase_ns (the first falling edge) and +ring_period_ns. The
+  // interface states the resets' minimum lengths in ring_clk periods, so they follow the ring period.
   initial begin
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = 8.0;
+    if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns))
+      ring_phase_ns = 3.217;
+    ring_half_ps = $rtoi(ring_period_ns * 500.0 + 0.5);
+    ring_phase_ps = $rtoi(ring_phase_ns * 1000.0 + 0.5);
+    core_reset_ns = 3.0 * ring_period_ns + 0.4;
+    ring_reset_ns = 4.0 * ring_period_ns;
     ring_clk = 0;
-    #(3.217);
+    #(ring_phase_ps / 1000.0);
     forever begin
-      #4.0 ring_clk = 1;
-      #4.0 ring_clk = 0;
+      #(ring_half_ps / 1000.0) ring_clk = 1;
+      #(ring_half_ps / 1000.0) ring_clk = 0;
     end
   end
 
@@ -771,8 +787,10 @@ module jablonec_thp_tb;
     end
     active_written[lane] = 1;
     active_unsure[lane] = 0;
+    // The core takes the commit within 4 ring cycles of its last beat, and the apply reaches the tile 12 to 60
+    // cycles later
     low = cycle + 12;
-    high = cycle + 105;
+    high = cycle + 69 + (8 * ring_half_ps + period_ps - 1) / period_ps;
 
     // A cancel that the tile holds at least 9 cycles before the apply acts from cycle + 1 to high - 8
     foreach (candidates[lane][i])
@@ -1115,7 +1133,7 @@ module jablonec_thp_tb;
   task automatic step_off_clock_edges();
     longint now_ps;
     now_ps = longint'($realtime * 1000.0 + 0.5);
-    if ((now_ps - 3217) % 4000 == 0 || (now_ps - 100) % period_ps == 0 || (now_ps - 100) % period_ps == high_ps)
+    if ((now_ps - ring_phase_ps) % ring_half_ps == 0 || (now_ps - 100) % period_ps == 0 || (now_ps - 100) % period_ps == high_ps)
       #(0.003);
   endtask
 
@@ -1454,7 +1472,7 @@ module jablonec_thp_tb;
     progress("check DR-7: lane 9 disabled through a core reset, enabled after it");
     enable_control[9] = 0;
     wait_cycles(10);
-    core_reset_pulse(24.4, 0.2);
+    core_reset_pulse(core_reset_ns, 0.2);
     wait_cycles(60);
     enable_control[9] = 1;
     wait_cycles(100);
@@ -2323,9 +2341,6 @@ module jablonec_thp_tb;
     wait_ring(10);
   endtask
 
-  localparam real CORE_RESET_NS = 24.4;
-  localparam real RING_RESET_NS = 32.0;
-
   // Clear write lost if it is set
   task automatic clear_write_lost();
     int index;
@@ -2396,7 +2411,7 @@ module jablonec_thp_tb;
     send_frame(header_word(OP_READ, 0), ADDR_COEF_STAGED + 4*5 + 2, 0, 0, 4, 0, index);
     wait_done(index);
     wait_ring(3);
-    ring_reset_pulse(RING_RESET_NS);
+    ring_reset_pulse(ring_reset_ns);
     send_frame(header_word(OP_WRITE, 0), ADDR_COEF_STAGED + 4*5 + 3, 32'h9999_AAAA, 32'hBBBB_CCCC, 4,
                ring_cycle + 1, index);
     wait_done(index);
@@ -2420,7 +2435,7 @@ module jablonec_thp_tb;
       while (frames[index].sent < 4)
         @(ring_tick);
       #(0.5 * attempt);
-      core_reset_pulse(CORE_RESET_NS, 0.0);
+      core_reset_pulse(core_reset_ns, 0.0);
       wait_ring(12);
       probe_write_lost();
       probe_write_lost();
@@ -2462,7 +2477,7 @@ module jablonec_thp_tb;
       while (frames[index].sent < 4)
         @(ring_tick);
       wait_cycles(4 + 12 * attempt);
-      core_reset_pulse(CORE_RESET_NS, 0.1);
+      core_reset_pulse(core_reset_ns, 0.1);
       wait_cycles(150);
       probe_write_lost();
       for (int p = 0; p < 4; p++)
@@ -2519,7 +2534,7 @@ module jablonec_thp_tb;
       start = ring_cycle;
       while (ring_cycle < start + position)
         @(ring_tick);
-      ring_reset_pulse(RING_RESET_NS + (position % 2) * 8.0);
+      ring_reset_pulse(ring_reset_ns + (position % 2) * ring_period_ns);
       send_decoy(ids[4]);
       wait_done(ids[3]);
       wait_done(ids[4]);
@@ -2559,7 +2574,7 @@ module jablonec_thp_tb;
       header_clk = frames[index].header_clk;
       wait_until_cycle(header_clk + offset);
       reset_time = $realtime + 0.05 * (offset % 7);
-      core_reset_pulse(CORE_RESET_NS, 0.05 * (offset % 7));
+      core_reset_pulse(core_reset_ns, 0.05 * (offset % 7));
       wait_done(index);
       wait_ring(8);
       if (kind == 2) begin
@@ -2637,12 +2652,12 @@ module jablonec_thp_tb;
       wait_ring($urandom_range(12));
       #($urandom_range(7000) / 1000.0);
       case (which)
-        0: core_reset_pulse(CORE_RESET_NS, 0.0);
-        1: ring_reset_pulse(RING_RESET_NS);
+        0: core_reset_pulse(core_reset_ns, 0.0);
+        1: ring_reset_pulse(ring_reset_ns);
         default:
           fork
-            core_reset_pulse(CORE_RESET_NS, 0.0);
-            ring_reset_pulse(RING_RESET_NS);
+            core_reset_pulse(core_reset_ns, 0.0);
+            ring_reset_pulse(ring_reset_ns);
           join
       endcase
       progress($sformatf("trial %0d: %s reset done", trial, which == 0 ? "core" : which == 1 ? "ring" : "both"));
@@ -2717,7 +2732,8 @@ module jablonec_thp_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    $display("BENCH run %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    $display("BENCH run %s seed %0d clk period %0.3f ns, ring_clk period %0.3f ns from %0.3f ns", test_name, seed,
+             period_ns, ring_period_ns, ring_phase_ns);
     started = $realtime;
     case (test_name)
       "workload": test_workload();
