@@ -423,6 +423,8 @@ The tile is instantiated 16 times without parameter overrides. Its own edge name
      - west, west, east
      - four scan chains
 
+The tile registers ``rst_n`` and ``lane_enable`` once more. Its registered reset is asserted in cycle n when ``rst_n`` was low in cycle n-1, and the lane is active in cycle n when ``lane_enable`` was high and ``rst_n`` high in cycle n-1.
+
 Configuration chain
 ~~~~~~~~~~~~~~~~~~~
 
@@ -454,4 +456,11 @@ The loader sends, for each commit: a cancel, then at least 5 cycles later the fo
 Capture chain
 ~~~~~~~~~~~~~
 
-Each tile registers ``cap_out``: its own window when selected, else ``cap_in``. The own window is ``{codes, symbols}``: bits ``[31:0]`` hold the 16 symbols of the window from the tile's input register (stage 1), bits ``[127:32]`` the 16 codes from its output register (stage 7). The top delays the symbols by 6 cycles so that each meets its code.
+Each tile registers ``cap_out``: its own window when selected, else ``cap_in``. ``cap_out_valid`` is high in cycle n when the tile was selected or ``cap_in_valid`` was high in cycle n-1, and its registered reset was not asserted in cycle n-1. The own window is ``{codes, symbols}``: bits ``[31:0]`` hold the 16 symbols of the window from the tile's input register (stage 1), bits ``[127:32]`` the 16 codes from its output register (stage 7). The top delays the symbols by 6 cycles so that each meets its code. The window that a selected tile takes in cycle n holds the symbols of the block on ``pcs_data`` in cycle n-1 and the codes on ``dac_code`` in cycle n, and it leaves on ``cap_out_data`` in cycle n+1. Its symbols are not specified when the lane did not accept that block. A tile selected with window 6 or 7 sends zeros.
+
+A core reset deselects the tile. From the cycle after its registered reset is asserted until a capture select selects it again, the tile sends no window of its own and forwards ``cap_in``.
+
+Idle chain outputs
+~~~~~~~~~~~~~~~~~~
+
+A chain's outputs carry a word only while its valid bit is high. In a cycle in which ``cfg_out_valid`` is low, ``cfg_out_lane``, ``cfg_out_kind``, ``cfg_out_phase`` and ``cfg_out_word`` keep their values of the cycle before, and in a cycle in which ``cap_out_valid`` is low, ``cap_out_data`` keeps its value of the cycle before. The exception is a cycle that follows one in which the tile's registered reset was asserted: there these outputs are not specified, and the values that the reset leaves are then held until the next word. An idle chain therefore does not toggle.

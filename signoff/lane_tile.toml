@@ -14,6 +14,13 @@ model = ["models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The tile's own bench drives the chain ports that the top leaves open at lanes 0 and 15
+[[extra_bench]]
+top = "lane_tile_tb"
+files = ["tb/lane_model_pkg.sv", "tb/lane_tile_tb.sv"]
+plusargs = ["+test=chains +seed=1 +lane_id=0", "+test=chains +seed=2 +lane_id=5", "+test=chains +seed=3 +lane_id=10",
+            "+test=chains +seed=4 +lane_id=15"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_tile_func.sdc"]
