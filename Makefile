@@ -203,12 +203,12 @@ jablonec_thp-clean:
 CI_OUT := build/signoff/ci
 TILE_PLACED := $(TILE_RESULTS)/3_place.odb
 
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-crossing crossing-check
 
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j3 ci-function ci-layout ci-crossing
 	@echo "ci: every part passed"
 
 # Check the bench on the RTL, its coverage and the mutants
@@ -217,6 +217,13 @@ ci-function:
 	  | tee $(CI_OUT)/function.log
 	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_OUT)/function.log
 	scripts/four_state_reset.sh
+
+# Run the top's bench with the crossing's hold checks bound in
+ci-crossing:
+	scripts/crossing_check.sh | tee $(CI_OUT)/crossing.log
+
+crossing-check:
+	scripts/crossing_check.sh
 
 # Place the tile, hold it to its floorplan, and check its constraints early
 # The top's synthesis reads the views of the routed tile, so its early check belongs to make signoff, which

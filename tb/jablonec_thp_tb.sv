@@ -1133,7 +1133,8 @@ module jablonec_thp_tb;
   task automatic step_off_clock_edges();
     longint now_ps;
     now_ps = longint'($realtime * 1000.0 + 0.5);
-    if ((now_ps - ring_phase_ps) % ring_half_ps == 0 || (now_ps - 100) % period_ps == 0 || (now_ps - 100) % period_ps == high_ps)
+    if ((now_ps - ring_phase_ps) % ring_half_ps == 0 || (now_ps - 100) % period_ps == 0
+        || (now_ps - 100) % period_ps == high_ps)
       #(0.003);
   endtask
 
