@@ -8,8 +8,8 @@ TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_BACKEND_CONF
   flow/lane_tile/post_cts.tcl flow/lane_tile/balance_port_registers.tcl flow/lane_tile/collapse_gate_roots.tcl \
   flow/lane_tile/collapse_clock_root.tcl   constraints/lane_tile_func.sdc
 TILE_ROUTE_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG)
-TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/lane_tile/eco.tcl \
-  constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
+TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
+  flow/lane_tile/eco.tcl constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
 TILE_VT_INPUTS = $(TILE_RESULTS)/5_4_eco.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
   flow/scripts/vt_swap.tcl constraints/lane_tile_func.sdc constraints/lane_tile_flow.sdc
 TILE_FINAL_INPUTS = $(TILE_RESULTS)/5_route.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) scripts/layout_picture.py
@@ -49,13 +49,18 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.hash
 	$(TILE_BACK_ORFS) do-route
 	touch $@
 
-# Repair the routed tile by ECO, from the filled database that routing wrote, into the database that the final
-# stage reads. The ECO's constraints leave the scan enable free, so that it buffers the enable's net and repairs
-# the shift paths.
+# Repair the routed tile by ECO, from the filled database that routing wrote, into the database that the Vt
+# stage reads. Two sessions: extraction (vt_extract.tcl), then the repair and the routing of the nets it touched
+# (eco.tcl), since extraction drops the router's patches from the wires that the repair keeps. The ECO's
+# constraints leave the scan enable free, so that it buffers the enable's net and repairs the shift paths.
+TILE_ECO_FILES = VT_INPUT=5_3_fillcell.odb VT_SPEF=$(TILE_RESULTS)/5_4_eco_before.spef \
+  ECO_SPEF=$(TILE_RESULTS)/5_4_eco_before.spef ECO_SDC=$(CURDIR)/constraints/lane_tile_flow.sdc
 $(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.hash
-	rm -f $(TILE_RESULTS)/5_4_eco.odb
-	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  TILE_ECO_SDC=$(CURDIR)/constraints/lane_tile_flow.sdc
+	rm -f $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/5_4_eco_before.spef
+	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  $(TILE_ECO_FILES)
+	test -s $(TILE_RESULTS)/5_4_eco_before.spef
+	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TILE_ECO_FILES)
 	test -s $(TILE_RESULTS)/5_4_eco.odb
 	touch $@
 
