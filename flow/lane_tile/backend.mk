@@ -13,12 +13,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/lane_tile/post_cts.tcl
 export TILE_TIMING_SDC = $(PROJECT_ROOT)/constraints/lane_tile_func.sdc
 # Root buffers under the clock gates (experiment E1, collapse_gate_roots.tcl): 1 takes them out. On since run T9:
-# at the clock-tree stage it took the tile's insertion at SS from 270.3 to 243.5 ps (runs/lane_tile_routed.rst).
+# at the clock-tree stage it took the tile's insertion at SS from 270.3 to 243.5 ps (the run record Lane tile
+# routed to GDS, section Gate root buffers (experiment E1)).
 export TILE_COLLAPSE_GATE_ROOTS ?= 1
 # Root levels on the clock port (experiment E2, collapse_clock_root.tcl): the number of levels taken out, each with
 # one delay buffer of every chain at the pin. One level took the estimate on to 222.9 ps; two reached 203.5 ps but
 # put the clock gates' CLK pins on the port's net, where the tile's own driving cell gave them 84 ps of slew at SS,
-# against sign-off's 60 ps at typical. On since run T9, at one level.
+# against sign-off's 60 ps at typical. On since run T9, at one level (the run record Lane tile routed to GDS,
+# section Port root level (experiment E2) and run T9).
 export TILE_COLLAPSE_CLOCK_ROOT ?= 1
 
 # Timing repair margins

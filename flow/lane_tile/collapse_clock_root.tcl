@@ -1,4 +1,4 @@
-# Lane tile: take out the tree builder's root buffer on the clock port (optional step, on in the flow at one level since run T9)
+# Lane tile clock port root level
 
 # Sourced by post_cts.tcl when TILE_COLLAPSE_CLOCK_ROOT is 1, after collapse_gate_roots.tcl. The tree builder
 # puts a root buffer (clkbuf_0_clk, a BUFx8) behind the tile's clock pin and a second level (clkbuf_1_*) under
@@ -7,6 +7,8 @@
 # level itself. This step connects the root buffer's loads to the clock port's net and removes it, and takes the
 # first delay buffer off each chain that starts at the pin, so that both kinds of register lose one stage. The
 # port-register balance that follows trims the chains further where their port registers still arrive late.
+# Experiment E2 tried one and two levels, and the flow takes one level from run T9 on (the run record Lane tile
+# routed to GDS, section Port root level (experiment E2) and run T9).
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 

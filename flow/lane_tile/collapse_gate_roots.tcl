@@ -1,4 +1,4 @@
-# Lane tile: take out the root buffer under each clock gate (optional step, on in the flow since run T9)
+# Lane tile gate root buffers
 
 # Sourced by post_cts.tcl when TILE_COLLAPSE_GATE_ROOTS is 1. The tree builder gives every gated net a tree of its
 # own that starts with a root buffer (clkbuf_0_NET), so an ICGx1 drives one buffer, which drives the net's
@@ -7,9 +7,9 @@
 # gives the gate the SLVT cell that can drive them (ICGx4 for more than six loads, else ICGx3). The port-register
 # balance that follows then shortens the delay-buffer chains of the ungated registers.
 #
-# Experiment E1 (runs/lane_tile_routed.rst, section Gate root buffers) ran it at the clock-tree stage only: the
-# estimated insertion after swapping the tree to SLVT fell from 270.3 ps to 243.5 ps. Run T9 is the first routed
-# tile with it.
+# Experiment E1 ran it at the clock-tree stage only: the estimated insertion after swapping the tree to SLVT fell
+# from 270.3 ps to 243.5 ps (the run record Lane tile routed to GDS, section Gate root buffers (experiment E1)).
+# Run T9 is the first routed tile with it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set collapsed 0
