@@ -127,6 +127,17 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 30,729 (34,829 placed)
      - 120.4 x 60.2
      - Lane tile routed to GDS
+   * - T10
+     - T9's routed tile from the ECO stage on, which now routes only the nets that its repair touched and reads the parasitics before the constraints; four threads
+     - GDS; sign-off's timing group, routing, drc and lvs pass (other checks not run)
+     - +22.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 30,729 (34,732 placed)
+     - 120.4 x 60.2
+     - Tile ECO stage, incremental routing
    * - R1
      - ``jablonec_thp`` around T5's views, first trunk
      - GDS
