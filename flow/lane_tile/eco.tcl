@@ -59,8 +59,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 # The setup margin is wider than the flow's. It was set when the stage routed every net again, which moved setup
-# by 35 ps; with only the touched nets routed again the worst register path moved by 0.9 ps (the run record Tile
-# ECO stage, incremental routing), and the margin was kept.
+# by 35 ps; with only the touched nets routed again the repair's worst endpoint moved by 0.9 ps (the run record
+# Tile ECO stage, incremental routing), and the margin was kept.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
