@@ -8,6 +8,12 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 6
 export OMP_NUM_THREADS := $(NUM_CORES)
 
+# Threads of the tile's stages from the clock tree to GDS
+# make signoff runs these stages alone on the machine's 15 cores, and detailed routing is most of their time (an
+# hour or more at six threads, 11.5 GB at its peak in the rebuild of run T9). Fourteen leave one core to make and the
+# stamps. Synthesis and placement stay at NUM_CORES, since CI places the tile beside its function checks.
+TILE_BACKEND_CORES := 14
+
 # A stamp holds the hash of a stage's input files and settings, and is rewritten only when that hash changes, so a
 # stage is redone when its inputs' content changes, not their dates.
 define stamp

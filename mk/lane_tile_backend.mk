@@ -1,8 +1,9 @@
 # Lane tile back end: clock tree, routing and GDS
 
 TILE_BACKEND_CONFIG := $(CURDIR)/flow/lane_tile/backend.mk
-TILE_BACK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_BACKEND_CONFIG) \
-  WORK_HOME=$(TILE_BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_PLACE_DONT_USE)'
+TILE_BACK_ORFS = OMP_NUM_THREADS=$(TILE_BACKEND_CORES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TILE_BACKEND_CONFIG) WORK_HOME=$(TILE_BUILD) NUM_CORES=$(TILE_BACKEND_CORES) \
+  DONT_USE_CELLS='$(TILE_PLACE_DONT_USE)'
 
 TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_BACKEND_CONFIG) flow/lane_tile/pre_cts.tcl \
   flow/lane_tile/post_cts.tcl flow/lane_tile/balance_port_registers.tcl flow/lane_tile/collapse_gate_roots.tcl \
@@ -22,11 +23,12 @@ lane_tile-eco: $(TILE_BUILD)/eco.done
 lane_tile-vt: $(TILE_BUILD)/vt.done
 lane_tile-final: $(TILE_BUILD)/final.done
 
+# Runs repeat exactly only at a fixed thread count, so the count is a setting of the stages that it drives
 $(TILE_BUILD)/cts.hash: $(TILE_BUILD)/gate.done FORCE
-	$(call stamp,$(TILE_CTS_INPUTS),$(TILE_PLACE_DONT_USE) collapse=$(TILE_COLLAPSE_GATE_ROOTS) root=$(TILE_COLLAPSE_CLOCK_ROOT))
+	$(call stamp,$(TILE_CTS_INPUTS),$(TILE_PLACE_DONT_USE) collapse=$(TILE_COLLAPSE_GATE_ROOTS) root=$(TILE_COLLAPSE_CLOCK_ROOT) threads=$(TILE_BACKEND_CORES))
 
 $(TILE_BUILD)/route.hash: $(TILE_BUILD)/cts.done FORCE
-	$(call stamp,$(TILE_ROUTE_INPUTS),)
+	$(call stamp,$(TILE_ROUTE_INPUTS),threads=$(TILE_BACKEND_CORES))
 
 $(TILE_BUILD)/eco.hash: $(TILE_BUILD)/route.done FORCE
 	$(call stamp,$(TILE_ECO_INPUTS),$(TILE_PLACE_DONT_USE))
