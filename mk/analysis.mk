@@ -34,13 +34,15 @@ ANALYSIS_VIEW_RUN = OMP_NUM_THREADS=1 VIEW_STAGE=$(ANALYSIS_STAGE) PLATFORM_DIR=
 
 analysis-views: $(ANALYSIS_VIEWS)/views.done
 
+ANALYSIS_VIEWS_INPUTS = $(ANALYSIS_TILE_ODB) $(ANALYSIS_TOP_ODB) $(TOP_VIEWS)/lane_tile_typical.lib \
+  scripts/analysis_views.tcl scripts/flat_parasitics.py
+
 # Write each level's netlist and parasitics from its database, once for each pair of databases
 # The views are removed first, so that a failed write leaves none for the scripts to read.
 $(ANALYSIS_VIEWS)/views.hash: FORCE
 	@test -f $(ANALYSIS_TILE_ODB) || { echo "analysis: FAIL no $(ANALYSIS_STAGE) tile: $(ANALYSIS_TILE_ODB) missing"; exit 1; }
 	@test -f $(ANALYSIS_TOP_ODB) || { echo "analysis: FAIL no $(ANALYSIS_STAGE) top: $(ANALYSIS_TOP_ODB) missing"; exit 1; }
-	$(call stamp,$(ANALYSIS_TILE_ODB) $(ANALYSIS_TOP_ODB) $(TOP_VIEWS)/lane_tile_typical.lib \
-	  scripts/analysis_views.tcl scripts/flat_parasitics.py,$(ANALYSIS_TT_LIBERTY))
+	$(call stamp,$(ANALYSIS_VIEWS_INPUTS),$(ANALYSIS_TT_LIBERTY))
 
 $(ANALYSIS_VIEWS)/views.done: $(ANALYSIS_VIEWS)/views.hash
 	rm -f $@ $(ANALYSIS_VIEWS)/*.v $(ANALYSIS_VIEWS)/*.spef $(ANALYSIS_VIEWS)/*.log
