@@ -13,7 +13,7 @@ import shutil
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ThreadPoolExecutor, wait
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -256,15 +256,61 @@ def read_power(path):
     return json.loads(Path(path).read_text().replace("\\", "\\\\"))
 
 
+def workload_result(log_path, window_cycles):
+    """Return whether a workload run passed, and the load windows that it printed (None where it printed none)."""
+    lines = [line for line in log_path.read_text().splitlines() if not line.startswith("- ")]
+    passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
+    figures = {}
+    for line in lines:
+        if line.startswith("FIGURE "):
+            _, name, value = line.split()
+            figures[name] = float(value)
+    windows = {}
+    for load in LOADS:
+        if f"{load}_start_ns" not in figures or f"{load}_end_ns" not in figures:
+            return passed, None
+        start, end = figures[f"{load}_start_ns"], figures[f"{load}_end_ns"]
+        if window_cycles:
+            end = min(end, start + window_cycles * PERIOD_NS)
+        windows[load] = (start, end)
+    return passed, windows
+
+
+def rtl_windows(sim_dir, models, window_cycles):
+    """Build the bench on the RTL and run the workload, for the load windows that the netlist runs open."""
+    rtl_dir = sim_dir / "rtl"
+    if rtl_dir.exists():
+        shutil.rmtree(rtl_dir)
+    rtl_dir.mkdir(parents=True)
+    design = json.loads((ROOT / "designs" / "jablonec_thp.json").read_text())
+    sources = [ROOT / name for name in design["files"]] + [ROOT / "models" / "fakeram7_128x64.v",
+                                                           ROOT / "models" / "fakeram_256x64.v", models]
+    sources += [ROOT / name for name in design["bench"]["files"]]
+    run(["verilator", "--binary", "--timing", "-j", "1", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+         "--timescale", "1ns/1ps", "--top-module", design["bench"]["top"], "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "-Wno-MULTIDRIVEN", "--Mdir", str(rtl_dir / "obj"), "-o", "rtl_sim", *map(str, sources)],
+        rtl_dir / "build.log")
+    log = rtl_dir / "workload.log"
+    run([str(rtl_dir / "obj" / "rtl_sim"), "+test=workload", f"+period_ns={PERIOD_NS}"], log)
+    passed, windows = workload_result(log, window_cycles)
+    if not passed or windows is None:
+        fail(f"the workload does not pass on the RTL or printed no windows; see {log}")
+    return windows
+
+
 def record_activity(args, sim_dir, sources, liberty, netlists):
-    """Build the bench on the netlists, run the workload whole, then once for each load's window, and write each
-    load's activity for every leaf pin. Returns the windows and the pins' coverage."""
+    """Build the bench on the netlists and run it once for each load's window, and write each load's activity for
+    every leaf pin. Returns the windows and the pins' coverage.
+
+    The windows are the ones that the workload prints. They are taken from a run on the RTL, built while the
+    netlists' bench is built, and the idle run, which goes on to the workload's end, must print the same ones on
+    the netlists; any window that differs is recorded again with the netlists' own."""
     started = time.time()
     sim_dir.mkdir(parents=True, exist_ok=True)
     for stale in sim_dir.glob("*.saif"):
         stale.unlink()
 
-    # Build the bench on the netlists
+    # Build the bench on the netlists, and on the RTL beside it for the windows
     models = write_cell_models(sim_dir, liberty)
     sources = [models if path.name == "clock_gate_cell.v" else path for path in sources if path.suffix != ".py"]
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore",
@@ -277,41 +323,25 @@ def record_activity(args, sim_dir, sources, liberty, netlists):
     for path in sources:
         digest.update(path.read_bytes())
     build_stamp = sim_dir / "build.stamp"
-    if binary.is_file() and build_stamp.is_file() and build_stamp.read_text().strip() == digest.hexdigest():
-        print(f"power: reusing {binary}, built from the same sources", flush=True)
-    else:
-        print("power: building the bench on the netlists with Verilator", flush=True)
-        build_stamp.unlink(missing_ok=True)
-        if (sim_dir / "obj").exists():
-            shutil.rmtree(sim_dir / "obj")
-        run(command, sim_dir / "build.log")
-        build_stamp.write_text(digest.hexdigest() + "\n")
-        print(f"power: built in {(time.time() - started) / 60:.1f} minutes", flush=True)
-
-    # Run the workload whole, for its verdict and its windows
-    print("power: running +test=workload on the netlists", flush=True)
-    workload_log = sim_dir / "workload.log"
-    run([str(binary), "+test=workload", f"+period_ns={PERIOD_NS}"], workload_log)
-    # Judge the bench by its own last line, before the simulator's closing report
-    lines = [line for line in workload_log.read_text().splitlines() if not line.startswith("- ")]
-    if not lines or lines[-1].strip() != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
-        fail(f"the workload does not pass on the netlists; see {workload_log}")
-    figures = {}
-    for line in lines:
-        if line.startswith("FIGURE "):
-            _, name, value = line.split()
-            figures[name] = float(value)
-    windows = {}
+    with ThreadPoolExecutor(max_workers=1) as pool:
+        print("power: running +test=workload on the RTL for the load windows", flush=True)
+        rtl = pool.submit(rtl_windows, sim_dir, models, args.window_cycles)
+        if binary.is_file() and build_stamp.is_file() and build_stamp.read_text().strip() == digest.hexdigest():
+            print(f"power: reusing {binary}, built from the same sources", flush=True)
+        else:
+            print("power: building the bench on the netlists with Verilator", flush=True)
+            build_stamp.unlink(missing_ok=True)
+            if (sim_dir / "obj").exists():
+                shutil.rmtree(sim_dir / "obj")
+            run(command, sim_dir / "build.log")
+            build_stamp.write_text(digest.hexdigest() + "\n")
+            print(f"power: built in {(time.time() - started) / 60:.1f} minutes", flush=True)
+        wait([rtl])
+        windows = rtl.result()
     for load in LOADS:
-        if f"{load}_start_ns" not in figures or f"{load}_end_ns" not in figures:
-            fail(f"the workload printed no window for {load} load")
-        start, end = figures[f"{load}_start_ns"], figures[f"{load}_end_ns"]
-        if args.window_cycles:
-            end = min(end, start + args.window_cycles * PERIOD_NS)
-        windows[load] = (start, end)
-        print(f"power: {load} load window {start:.3f} to {end:.3f} ns ({(end - start) / PERIOD_NS:.0f} cycles)",
-              flush=True)
-    print("power: the workload passes on the netlists", flush=True)
+        start, end = windows[load]
+        print(f"power: {load} load window {start:.3f} to {end:.3f} ns ({(end - start) / PERIOD_NS:.0f} cycles), "
+              f"from the RTL", flush=True)
 
     # Record each load's activity in a run of its own
     def record_load(load):
@@ -328,6 +358,27 @@ def record_activity(args, sim_dir, sources, liberty, netlists):
     with ThreadPoolExecutor(max_workers=min(args.threads, 3)) as pool:
         for load in pool.map(record_load, LOADS):
             print(f"power: {load} load recorded", flush=True)
+
+    # Judge the bench on the netlists by the idle run, the last window, which ends with the workload
+    # A run whose log lacks the verdict is followed by a run of the whole workload, for the verdict and the windows.
+    passed, netlist_windows = workload_result(sim_dir / f"{LOADS[-1]}.log", args.window_cycles)
+    if not passed or netlist_windows is None:
+        print(f"power: the {LOADS[-1]} run ended without the workload's verdict; running +test=workload whole",
+              flush=True)
+        workload_log = sim_dir / "workload.log"
+        run([str(binary), "+test=workload", f"+period_ns={PERIOD_NS}"], workload_log)
+        passed, netlist_windows = workload_result(workload_log, args.window_cycles)
+        if not passed or netlist_windows is None:
+            fail(f"the workload does not pass on the netlists; see {workload_log}")
+    print("power: the workload passes on the netlists", flush=True)
+    moved = [load for load in LOADS if netlist_windows[load] != windows[load]]
+    if moved:
+        print(f"power: the netlists' windows differ from the RTL's for {' '.join(moved)}; recording them again",
+              flush=True)
+        windows = netlist_windows
+        with ThreadPoolExecutor(max_workers=min(args.threads, 3)) as pool:
+            for load in pool.map(record_load, moved):
+                print(f"power: {load} load recorded again", flush=True)
 
     # Give each leaf pin its net's activity
     top = read_netlist(netlists["top"])
@@ -388,28 +439,13 @@ def main():
     out.mkdir(parents=True)
     print(f"power: {args.stage} views from {views}, results in {out}", flush=True)
 
-    # Simulate once for each set of netlists and bench
-    # The activity does not depend on the corner, so a report at another corner reads the recorded one.
-    sources = [ROOT / "tests" / "power" / "power_trace.vlt", ROOT / "rtl" / "thp_pkg.sv",
-               ROOT / "models" / "fakeram7_128x64.v", ROOT / "models" / "fakeram_256x64.v",
-               netlists["top"], netlists["tile"], ROOT / "tb" / "lane_model_pkg.sv", ROOT / "tb" / "jablonec_thp_tb.sv",
-               ROOT / "tests" / "power" / "power_window.sv", ROOT / "tests" / "power" / "clock_gate_cell.v",
-               Path(__file__)]
-    digest = hashlib.sha256()
-    for path in sources:
-        digest.update(path.read_bytes())
-    digest.update(str(args.window_cycles).encode())
-    stamp = sim_dir / "activity.stamp"
-    if stamp.is_file() and stamp.read_text().strip() == digest.hexdigest():
-        print(f"power: reusing the activity recorded in {sim_dir} for the same netlists and bench", flush=True)
-        summary = json.loads((sim_dir / "activity.json").read_text())
-        windows, coverage = summary["windows_ns"], summary["coverage"]
-    else:
-        windows, coverage = record_activity(args, sim_dir, sources, liberty, netlists)
-        (sim_dir / "activity.json").write_text(json.dumps({"windows_ns": windows, "coverage": coverage}, indent=2))
-        stamp.write_text(digest.hexdigest() + "\n")
-
-    # Report power in OpenSTA
+    # Start OpenSTA on the flat block while the activity is recorded
+    # The session reads the cells, the netlists and the parasitics and finds the delays, in less time than the
+    # simulator's conversion of the netlists, then waits for the activity files. It runs on one thread until then,
+    # so that the report stays within its threads while the bench on the RTL runs beside that conversion.
+    sim_dir.mkdir(parents=True, exist_ok=True)
+    ready = sim_dir / "activity.ready"
+    ready.unlink(missing_ok=True)
     environment = dict(os.environ)
     environment.update({
         "POWER_LIBERTY": " ".join(str(path) for path in power_liberty + [LIB_DIR / name for name in SRAM_LIBERTY]),
@@ -420,13 +456,57 @@ def main():
         "POWER_SDC": str(ROOT / "constraints" / "jablonec_thp_func.sdc"),
         "POWER_CLOCKS": "propagated" if args.stage == "routed" else "ideal",
         "POWER_SAIF_DIR": str(sim_dir),
+        "POWER_READY": str(ready),
+        "POWER_PARENT": str(os.getpid()),
+        "POWER_THREADS": str(args.threads),
         "POWER_SCOPE": "dut",
         "POWER_OUT": str(out),
     })
-    print("power: annotating the flat block in OpenSTA", flush=True)
-    run(["sta", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit",
-         str(ROOT / "scripts" / "power_report.tcl")], out / "sta.log", environment=environment)
-    sta_log = (out / "sta.log").read_text()
+    print("power: starting OpenSTA on the flat block beside the simulation", flush=True)
+    sta_log_path = out / "sta.log"
+    with open(sta_log_path, "w") as sta_log:
+        sta = subprocess.Popen(["sta", "-threads", "1", "-no_init", "-no_splash", "-exit",
+                                str(ROOT / "scripts" / "power_report.tcl")], cwd=ROOT, env=environment,
+                               stdout=sta_log, stderr=subprocess.STDOUT)
+    try:
+        # Simulate once for each set of netlists and bench
+        # The activity does not depend on the corner, so a report at another corner reads the recorded one.
+        sources = [ROOT / "tests" / "power" / "power_trace.vlt", ROOT / "rtl" / "thp_pkg.sv",
+                   ROOT / "models" / "fakeram7_128x64.v", ROOT / "models" / "fakeram_256x64.v",
+                   netlists["top"], netlists["tile"], ROOT / "tb" / "lane_model_pkg.sv",
+                   ROOT / "tb" / "jablonec_thp_tb.sv", ROOT / "tests" / "power" / "power_window.sv",
+                   ROOT / "tests" / "power" / "clock_gate_cell.v", Path(__file__)]
+        digest = hashlib.sha256()
+        for path in sources:
+            digest.update(path.read_bytes())
+        digest.update(str(args.window_cycles).encode())
+        stamp = sim_dir / "activity.stamp"
+        if stamp.is_file() and stamp.read_text().strip() == digest.hexdigest():
+            print(f"power: reusing the activity recorded in {sim_dir} for the same netlists and bench", flush=True)
+            summary = json.loads((sim_dir / "activity.json").read_text())
+            windows, coverage = summary["windows_ns"], summary["coverage"]
+        else:
+            stamp.unlink(missing_ok=True)
+            windows, coverage = record_activity(args, sim_dir, sources, liberty, netlists)
+            (sim_dir / "activity.json").write_text(json.dumps({"windows_ns": windows, "coverage": coverage},
+                                                              indent=2))
+            stamp.write_text(digest.hexdigest() + "\n")
+    except BaseException:
+        sta.terminate()
+        sta.wait()
+        raise
+
+    # Report power in OpenSTA
+    ready.write_text("ready\n")
+    print(f"power: annotating the flat block in OpenSTA ({(time.time() - started) / 60:.1f} minutes in)", flush=True)
+    status = sta.wait()
+    if status != 0:
+        print("\n".join(sta_log_path.read_text(errors="replace").splitlines()[-15:]))
+        fail(f"sta exited with {status}; see {sta_log_path}")
+    sta_log = sta_log_path.read_text()
+    for line in sta_log.splitlines():
+        if line.startswith("power: "):
+            print(f"power: OpenSTA: {line[len('power: '):]}", flush=True)
     annotated = [int(value) for value in re.findall(r"Annotated (\d+) pin activities", sta_log)]
     if len(annotated) != len(LOADS):
         fail(f"OpenSTA did not read every load's activity; see {out}/sta.log")

@@ -2,6 +2,7 @@
 
 # Every POWER_* variable comes from scripts/power_report.py.
 set out_dir $::env(POWER_OUT)
+set started [clock seconds]
 puts "power: [llength $::env(POWER_LIBERTY)] Liberty files at $::env(POWER_CORNER)"
 
 # Read the corner's cells and the SRAMs
@@ -28,7 +29,25 @@ read_sdc $::env(POWER_SDC)
 
 # Read the parasitics of the flat block, in which every net across a tile's edge is one network
 read_spef $::env(POWER_SPEF)
-puts "power: parasitics read"
+puts "power: parasitics read after [expr {([clock seconds] - $started) / 60}] minutes"
+
+# Find the delays and slews, which need no activity
+sta::find_delays
+puts "power: delays found after [expr {([clock seconds] - $started) / 60}] minutes"
+
+# Wait for the activity of the three loads
+# The session ends with the report that started it, which writes the file only once every load is recorded.
+while {![file exists $::env(POWER_READY)]} {
+  if {![file exists /proc/$::env(POWER_PARENT)]} {
+    puts "power: FAIL the report that started this session has ended"
+    exit 1
+  }
+  after 10000
+}
+puts "power: activity recorded after [expr {([clock seconds] - $started) / 60}] minutes"
+
+# Take the report's own threads for the loads
+sta::set_thread_count $::env(POWER_THREADS)
 
 foreach load {full eight idle} {
 
@@ -44,6 +63,6 @@ foreach load {full eight idle} {
   report_power -digits 6 > $out_dir/${load}_power.rpt
   report_power -digits 6 -format json > $out_dir/${load}_power.json
   report_power -digits 6 -format json -instances [concat $tiles $srams] > $out_dir/${load}_instances.json
-  puts "power: $load load reported"
+  puts "power: $load load reported after [expr {([clock seconds] - $started) / 60}] minutes"
 }
 puts "power: reports written to $out_dir"
