@@ -283,3 +283,5 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - Top routed to GDS, section Experiment E11
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
+
+The time of ``make signoff`` stage by stage, and the order in which it now runs its parts side by side, are in the record Time of make signoff: run R11 and the order that follows it.
