@@ -283,3 +283,48 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - Top routed to GDS, section Experiment E11
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
+
+Runs of record
+--------------
+
+The tile of record is T9. The clean ``make signoff`` run of commit 1f8a51a rebuilt it byte for byte (27 checks passed in that run, against 26 in T9's own run ``make signoff-run-lane_tile SIGNOFF_ARGS=--record``, which wrote the tile's rows of ``runs/signoff.csv``).
+
+The top of record is R11, the top of that clean run, which took 9 hours 9 minutes of machine time over two sessions. It reads ``SIGNOFF PASS jablonec_thp`` (30 checks, 1 hour 32 minutes on eight threads), and its figures are in ``runs/signoff.csv``. Flat timing of R11 with T9 misses setup at SS by 0.5 ps on ``pcs_valid[10]`` and ``pcs_valid[11]``, because the last trunk span into the west eight-tile branch leaves M6 for M4 at 15 places and moves the block's reference register arrival 9.6 ps later while lanes 10 and 11 keep theirs (the run record Top routed to GDS, sections The west half's span into its eight-tile branch and Run R11).
+
+Earlier tops, for comparison with R11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flat setup at SS, hold at FF (ps)
+     - Flat insertion at SS (ps)
+     - Clock tree report insertion at SS (ps)
+     - Worst register clock-pin slew at TT (ps)
+     - Top's registers against the tiles' (flow's reading)
+     - Sign-off
+   * - R9 (flow of commit beba00f)
+     - +5.9, +5.9
+     - 582.6
+     - 574.9
+     - 51.1 (``lane_active[15]``; lane 0's leaf net 17.1 fF)
+     - 6.8 ps before
+     - ``SIGNOFF PASS``, 28 checks, setup +39.5 ps, hold +8.1 ps
+   * - R10 (experiment E8)
+     - +17.7, +4.1
+     - 573.6 (skew 69.1)
+     - 565.9
+     - 64.1 (``lane_active[0]``; leaf net 22.7 fF)
+     - 12.8 ps after
+     - ``SIGNOFF FAIL`` on that slew (limit 60)
+   * - R11 (commit 1f8a51a)
+     - -0.5, +2.0
+     - 591.4 (skew 91.8)
+     - 583.7
+     - 45.2 (``lane_active[0]``)
+     - 6.3 ps before
+     - ``SIGNOFF PASS``, 30 checks, setup +35.7 ps, hold +3.2 ps
+
+R9 is the last top that passed flat timing as well. Neither R9 nor R10 can be rebuilt exactly, because their lane control registers' cells were stacked in the order of their memory addresses until commit 9945e47 (the run record Top routed to GDS, section Placement that followed memory addresses). Experiments E9 and E10 gave the far lane enable registers a clock buffer of their own and were not adopted. Experiment E11 put a sibling of the leaf buffer at each such register and took the worst register clock pin to 28.7 ps at TT on R11's placement, with sign-off's timing group passing. It is not in the flow yet.
+
+R10's sign-off run counted five mutant survivors at the top against four in R9's and R11's, with the same RTL and bench, because its proof of mutant 103 ended without a verdict (``tb/README.rst``).
