@@ -144,7 +144,7 @@ The analog row and the PCS balance their clocks to this block, so every port bud
 
 Every minimum port delay is 0, so an input may change as early as the reference edge, and the block holds each output until that edge. The constraints drive every input with a ``BUFx4`` and load every output with 5 fF. The specification derives these budgets in its section Timing budgets.
 
-The first table gives the reference register's arrival in flat timing. Sign-off of the top level alone, with the tiles as timing models, counts the same budgets from the mean arrival at the top's own registers, given beside it. The two edges differ, so the two analyses read different slacks on the same port paths (see What was run).
+The table gives the reference register's arrival in flat timing. Sign-off of the top level alone, with the tiles as timing models, counts the same budgets from a register near the mean arrival at the top's own registers, and the last column gives that mean. The two edges differ, so the two analyses read different slacks on the same port paths (see What was run).
 
 .. include:: integration_tables.rst
    :start-after: .. begin [reference]
@@ -256,4 +256,4 @@ The README, section Open items, lists the known weaknesses. These concern you mo
 - The clock pins of the lane enable registers of lanes 0 and 15 hang on a neighbour's leaf net about 105 um from its buffer, so their slew is a risk of each routing (45.2 ps at TT in R11, against sign-off's 60 ps).
 - The IR drop at full load has not been computed (see Power).
 - The SRAMs' timing and power rest on their typical-only Liberty, so every figure that involves them is an estimate.
-- The tile's sign-off run of R11 came before its outline goal was locked, so that goal was not judged at the tile. ``signoff run --release`` has not been run on either level.
+- The sign-off runs of R11 and T9 came before the outline goals were locked, so neither level's outline goal has been judged by sign-off. ``signoff run --release`` has not been run on either level.
