@@ -62,7 +62,11 @@ $(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.hash
 	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  $(TILE_ECO_FILES)
 	test -s $(TILE_RESULTS)/5_4_eco_before.spef
-	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TILE_ECO_FILES)
+	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TILE_ECO_FILES) || { \
+	  echo "eco: the incremental route failed (log 5_4_eco.log), so every signal net is routed again"; \
+	  rm -f $(TILE_RESULTS)/5_4_eco.odb; \
+	  $(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all $(TILE_ECO_FILES) \
+	    ECO_ROUTE_ALL=1; }
 	test -s $(TILE_RESULTS)/5_4_eco.odb
 	touch $@
 

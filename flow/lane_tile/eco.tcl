@@ -102,6 +102,18 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Remove every signal net's wires when the stage is run again after a failed incremental route
+# In tile run T11 the router stopped with DRT-1231 (a scan flop's SI pin without an access point) when it kept the
+# wires of the unchanged nets, so the make rule then reruns the stage with ECO_ROUTE_ALL=1.
+if {[env_var_equals ECO_ROUTE_ALL 1]} {
+  puts "ECO: every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set added_cells 0
 foreach inst [$block getInsts] {
   if {![dict exists $before_insts [$inst getName]]} {
