@@ -116,6 +116,51 @@ proc remove_tap_delay {number} {
   $tap_input connect $input_net
 }
 
+# Give a register far from its leaf buffer a sibling of that buffer beside it
+# The lane enable registers of lanes 0 and 15 stood 105 and 117 um from their leaf buffers in runs R9 and R10, and
+# lane 0's clock pin read 64.1 ps of slew at TT in R10, over sign-off's 60 ps. A buffer of their own in series
+# (experiments E9 and E10) made them one buffer late. The sibling is of the leaf buffer's own cell and hangs on
+# the leaf buffer's input net, so the register stays at the tree's depth, and the long wire moves to a net that
+# drives no register, which the global router keeps on M6 and M7. Sign-off's timing group then read 28.7 ps (the
+# run record Top routed to GDS, section Experiment E11).
+set near_limit 60.0
+set near 0
+dict for {name net} $leaf_nets {
+  set driver_iterm [$net getFirstOutput]
+  set driver [$driver_iterm getInst]
+  set parent [[$driver findITerm A] getNet]
+  lassign [$driver_iterm getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] || !([string match *DFF* $master_name] || [string match SDF* $master_name])} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > $near_limit} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  foreach entry $far {
+    lassign $entry iterm x y distance
+    set inst [odb::dbInst_create $block [$driver getMaster] clock_near_[incr near]]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set near_net [odb::dbNet_create $block clock_near_${near}_clock]
+    $near_net setSigType CLOCK
+    [$inst findITerm A] connect $parent
+    [$inst findITerm Y] connect $near_net
+    $iterm disconnect
+    $iterm connect $near_net
+    puts [format "Clock tree: %s/%s on clock_near_%d, a sibling of %s on %s, %.1f um from that buffer" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $near [$driver getName] [$parent getName] $distance]
+  }
+}
+puts "Clock tree: $near registers put on siblings of their leaf buffers"
+global_connect
+detailed_placement
+
 # Lift the early branches of the registers' trees
 # The tree builder balances each tree on its own, so the registers behind the clock gates come late and those on
 # short branches early. A delay buffer goes ahead of the registers of every leaf net whose latest register, one
