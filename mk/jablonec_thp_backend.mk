@@ -13,8 +13,8 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CON
   constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc \
   constraints/jablonec_thp_views.sdc
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) \
-  $(TOP_BACKEND_HOOKS)/pre_global_route.tcl $(TOP_BACKEND_HOOKS)/post_global_route.tcl \
-  $(TOP_BACKEND_HOOKS)/clock_arrivals.tcl
+  $(TOP_BACKEND_HOOKS)/pre_global_route.tcl $(TOP_BACKEND_HOOKS)/trunk_wires.tcl \
+  $(TOP_BACKEND_HOOKS)/post_global_route.tcl $(TOP_BACKEND_HOOKS)/clock_arrivals.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
   $(TOP_BACKEND_HOOKS)/eco.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc \

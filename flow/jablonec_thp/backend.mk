@@ -15,26 +15,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The repair reads the flow constraints: the functional mode's with the scan enable free and the scan ports held to
 # shift mode's hold budget, so shift paths get hold repair too.
 # Each branch point of the trunk moves toward the buffer that drives it by the distance given here in um for its
-# branch (clock_trunk.tcl): w and e are the two eight-tile branches, ww, we, ew and ee the four-tile ones. In the
-# routed trunk every span that runs back toward its driver, beside the span that came out, took 2 to 5 ps more
-# than its twin, so the lanes behind such spans reached their pins late. Experiments E3 (no move) and E4 (w 15,
-# e 40) on the same placement: lanes 8 to 11 moved from 380.4-381.5 ps to 355.3-358.7 ps and lanes 4 to 7 from
-# 369.5-374.8 to 357.6-362.9, and the latest pin from 381.5 to 367.6 ps, now at lanes 2 and 3, whose four-tile
-# branch sends them back toward its driver (3.3 ps after lanes 0 and 1), as do lanes 4-5, 10-11 and 12-13 in
-# theirs. Moving the four-tile branches by 8 um was set to take that back (the run record Top routed to GDS,
-# section Trunk balance). In run R6 that left lanes 0 to 7 at 364.0 to 365.6 ps at SS, lanes 8, 9 and 12 to 15 at
-# 360.9 to 362.7, and lanes 10 and 11 at 352.6: the 8 um at ew turned lanes 10 and 11 from 3.3 ps late to 8.5 ps
-# early, about 1.5 ps a um, so ew moves 2 um; the east half as a whole was 3 ps early at about 0.6 ps a um, so e
-# moves 35 um; and the larger feed below loads the branch of lanes 4 to 7 by 0.7 fF more, which w at 18 um is set
-# to take back.
-export TOP_TRUNK_SHIFT ?= w 18 e 35 ww 8 we 8 ew 2 ee 8
-# The balance of the top's registers against the tiles' (post_cts.tcl) reads estimated wires. Routed, the top's
-# registers came later against the tiles' registers than the estimate gave, by 19.8 ps at SS and 18.2 ps at FF
-# (run R6: estimate -6.2 and +5.7 ps, routed -26.0 and -12.5 ps, tiles' minus top's registers). The balance aims
-# the estimate this much early at each corner.
-# With the trunk's M6 spacing at four times the minimum and the feed on the east pair (experiment E7), the routed
-# offset fell short of the estimate by 10.9 ps at SS and 9.7 ps at FF (estimate 17.7 and 19.3 ps, routed 6.8 and
-# 9.6 ps), and the top's registers came out that much early against the tiles' registers.
+# branch (clock_trunk.tcl): w and e are the two eight-tile branches, ww, we, ew and ee the four-tile ones, and a
+# negative move goes away from the driver. Up to run R11 the router put each span that runs back toward its driver
+# beside the span that came out, which made it 2 to 5 ps slow, and the moves (w 18, e 35, ww 8, we 8, ew 2, ee 8)
+# made up for that. The trunk is now drawn with every span on a track of its own (trunk_wires.tcl), and on R11's
+# placement its extraction put the tiles' clock pins at 334.9 to 349.4 ps at SS with those moves and at 349.3 to
+# 355.9 ps with none. The moves below were fitted to those two readings and read 348.4 to 352.5 ps, with lanes 12
+# to 15 the early ones (the run record Top routed to GDS, section Experiment E12).
+export TOP_TRUNK_SHIFT ?= w 4 e 8 ww 0 we 2 ew -6 ee 3
+# The balance of the top's registers against the tiles' (post_cts.tcl) reads estimated wires, which miss the
+# drawn trunk by a fixed amount. On the drawn trunk of experiment E12 the feed's end came 15.7 ps (SS) and
+# 16.4 ps (FF) later than estimated and the tiles' clock pins only 4.7 and 5.7 ps later, so the top's registers
+# come 11.0 and 10.7 ps later against the tiles than estimated, and the balance aims the estimate that much early.
+# The same figures had been read on the routed trunk of run R9, but the router's trunk moved them from one
+# routing to the next (R10: 17.7 ps at SS); the drawn trunk does not move.
 export TOP_TAP_ESTIMATE_BIAS ?= slow 11 fast 10
 export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/jablonec_thp_flow.sdc
 export TILE_VIEWS

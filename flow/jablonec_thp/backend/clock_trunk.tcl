@@ -111,8 +111,10 @@ proc add_branch {input_net from_x y leaves name} {
 # toward the row's end, so lanes 4 to 11, behind such spans at the eight-tile level, reached their pins up to
 # 14 ps after the outer lanes (the run record Top routed to GDS, sections Clean rebuild and Trunk balance). Moving a
 # branch point toward its driver shortens the span into it and the span that runs back, and lengthens only the
-# one that runs on, so the lanes behind the returning span gain on the others. TOP_TRUNK_SHIFT gives the move in um
-# for each branch by name (w and e at eight tiles, ww, we, ew and ee at four); a branch left out stays centred.
+# one that runs on, so the lanes behind the returning span gain on the others. Since the trunk is drawn with no
+# span beside another (trunk_wires.tcl), the moves only trim what the loads and the feed leave. TOP_TRUNK_SHIFT
+# gives the move in um for each branch by name (w and e at eight tiles, ww, we, ew and ee at four); a branch left
+# out stays centred.
 set ::clock_branch_shift {w 0 e 0}
 if {[info exists ::env(TOP_TRUNK_SHIFT)]} {
   set ::clock_branch_shift $::env(TOP_TRUNK_SHIFT)
@@ -173,12 +175,8 @@ set_dont_touch [get_nets $::clock_trunk_nets]
 # M7.W.3), and the LEF allows only 0.032, 0.16, 0.288 um and so on. A 0.16 um rule routed, but needed the
 # router's repair of shape and spacing rules, and the extraction rules hold only the minimum width, so sign-off
 # would credit it nothing.
-# Each span that returns toward its driver runs on M6 beside the span that came in. With double spacing (runs up
-# to R8), the last span into the west eight-tile branch carried 8.8 fF of coupling in a total of 20.7 fF, 5.0 fF
-# of it to the branch's own output, against 2.4 fF in 17.8 fF on the east twin, and took 31.2 ps against 22.3 ps
-# at SS (R8, the flow's extraction). The west half reached its tile pins 15 ps after the east half, and set the
-# block's insertion. Four times the spacing (0.128 um, three free tracks) takes most of that coupling out on both
-# sides; the horizontal trunk is nearly alone on M6 in the north channel, so the tracks are free.
+# The trunk's wires are drawn before global routing (trunk_wires.tcl), and the rule keeps every other net's wire
+# 0.128 um from them. The rule also names the trunk's nets to that script.
 create_ndr -name clock_trunk -spacing {M6 *4 M7 *2}
 foreach name $::clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name

@@ -116,9 +116,10 @@ foreach inst [$block getInsts] {
 puts "ECO: $changed nets changed, $added cells added"
 
 # Route every signal net again along its global route
+# The trunk's fixed wires stay, since the trunk has no global route to follow.
 global_route -end_incremental
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
