@@ -281,5 +281,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      -
      - die 2196.1 x 84.0
      - Top routed to GDS, section Experiment E11
+   * - E12
+     - R11's placement with E11's clock-tree stage, the trunk's wires drawn by script and the branch moves refitted, from the clock tree
+     - GDS; sign-off's timing and clock groups pass (clock-pin slew 28.5 ps at TT); tile clock pins at SS west 335.5 to 338.6 ps, east 330.3 to 334.5 ps (R11: 345.6 to 349.2 and 320.5 to 331.4)
+     - +33.1 (sign-off timing group); +2.6 (flow, with the allowance)
+     - 0
+     - +9.8 (sign-off timing group); -0.5 (flow, with the allowance)
+     - 0
+     - 0
+     - 28,450 final
+     - die 2196.1 x 84.0
+     - Top routed to GDS, section Experiment E12
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
