@@ -234,8 +234,10 @@ crossing-check:
 # Place the tile, hold it to its floorplan, and check its constraints early
 # The top's synthesis reads the views of the routed tile, so its early check belongs to make signoff, which
 # builds both levels to GDS; CI stays within about 20 minutes.
+# The flow's make runs serially (-j1): given a free job slot, it starts placement before the floorplan's database
+# is written (a CI run of commit 6004e0a stopped with ORD-0007).
 ci-layout:
-	$(MAKE) --no-print-directory lane_tile-place
+	$(MAKE) --no-print-directory -S -j1 lane_tile-place
 	signoff run signoff/lane_tile.toml --early $(TILE_PLACED) -j 4 --out $(CI_OUT)/lane_tile_early \
 	  | tee $(CI_OUT)/lane_tile_early.log
 	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(CI_OUT)/lane_tile_early.log
