@@ -117,7 +117,7 @@ The tile's outline follows from its synthesized cell area at 58% utilization and
 
 The first placements replace the estimates. At three FFE taps the tile's core is 120.4 x 60.2 um (run T4), the lane pitch 133.344 um with 10.764 um channels between tiles, the top region 54 um wide and the die 2196.1 x 84.0 um (run P1). The row is therefore about 0.25 mm longer than the plan's estimate, because the tile synthesized to about 30,700 cells against the estimate of 24,000. The outline is fixed from the RTL freeze on, because it is the block's interface with the chip: the tile's core stays at 223 rows of 2230 sites (120.420 x 60.210 um), whatever a later netlist asks for. The ``pcs_valid`` change synthesized to 30,232 cells (55.7 um2 less), which alone would size the core one row lower (119.880 x 59.940 um); at the fixed core its utilization is 57.4%, which the floorplan check holds within 58 +- 1%.
 
-The lane enable and tile reset wires run from the top region along the north channel to every tile in one cycle, up to about 1.03 mm to lanes 0 and 15. Each lane's ``lane_active`` register stands at the core's north edge together with the gates that feed it alone and the buffers and inverters that drive its tile pin alone. It stands under its ``lane_enable`` pin when the wire to its tile is at most 900 um, and is otherwise moved toward its tile by the excess, so that its input cycle carries part of the wire. With the registers under their pins, lane 15's enable missed its output cycle by 156 ps (run R2); moved by the excess over 750 um, lanes 0 and 15 kept over 200 ps in the output cycle and -26 and +49 ps in the input cycle (run R3). The register and its cells are stacked one row apart in the order of their names, so that two builds place them alike. The clock tree builder hangs the registers of lanes 0 and 15, which stand about 120 um from the others, on the leaf nets of their neighbours, about 105 um from the leaf buffer; that wire gave lane 0's clock pin 64.1 ps of slew at TT in run R10, over the 60 ps that a register's clock pin is allowed (see the run record Top routed to GDS, section Run R10). In run R11, with the same tree, it read 45.2 ps. A sibling of the leaf buffer placed at such a register and fed from the leaf buffer's input net keeps the register at the tree's depth and moves the long wire to a net that routes on M6 and M7 (experiment E11: worst register clock pin 28.7 ps at TT); it is not yet in the flow.
+The lane enable and tile reset wires run from the top region along the north channel to every tile in one cycle, up to about 1.03 mm to lanes 0 and 15. Each lane's ``lane_active`` register stands at the core's north edge together with the gates that feed it alone and the buffers and inverters that drive its tile pin alone. It stands under its ``lane_enable`` pin when the wire to its tile is at most 900 um, and is otherwise moved toward its tile by the excess, so that its input cycle carries part of the wire. With the registers under their pins, lane 15's enable missed its output cycle by 156 ps (run R2); moved by the excess over 750 um, lanes 0 and 15 kept over 200 ps in the output cycle and -26 and +49 ps in the input cycle (run R3). The register and its cells are stacked one row apart in the order of their names, so that two builds place them alike. The clock tree builder hangs the registers of lanes 0 and 15, which stand about 120 um from the others, on the leaf nets of their neighbours, about 105 um from the leaf buffer; that wire gave lane 0's clock pin 64.1 ps of slew at TT in run R10, over the 60 ps that a register's clock pin is allowed (see the run record Top routed to GDS, section Run R10). In run R11, with the same tree, it read 45.2 ps. A sibling of the leaf buffer placed at such a register and fed from the leaf buffer's input net keeps the register at the tree's depth and moves the long wire to a net that routes on M6 and M7 (experiment E11: worst register clock pin 28.7 ps at TT), and the top's clock-tree stage now places such a sibling for every register more than 60 um from its leaf buffer (28.5 ps at TT in experiment E12).
 
 Routing layers
 ~~~~~~~~~~~~~~
