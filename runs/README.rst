@@ -138,6 +138,17 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 30,729 (34,732 placed)
      - 120.4 x 60.2
      - Tile ECO stage, incremental routing
+   * - T11
+     - RTL of commit e812e08 (``pcs_valid`` out of the target select), core fixed at RTL freeze's size, back end on 14 threads; the ECO's incremental route failed (DRT-1231) and the stage routed every net
+     - GDS, ``SIGNOFF PASS``
+     - +17.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 30,232
+     - 120.4 x 60.2
+     - Lane tile with pcs_valid out of the target select
    * - R1
      - ``jablonec_thp`` around T5's views, first trunk
      - GDS

@@ -32,15 +32,15 @@ lane_tile,bench_idle_end_ns,13829.5
 lane_tile,bench_idle_start_ns,12023.5
 lane_tile,bench_lane_latency_cycles,7
 lane_tile,bench_reenable_cycles,9
-lane_tile,cell_area_um2,4482.83
+lane_tile,cell_area_um2,4428.92
 lane_tile,core_area_um2,7250.49
 lane_tile,die_area_um2,7645.31
 lane_tile,excepted_endpoints,0
 lane_tile,exceptions,2
-lane_tile,hold_slack_ns,0.011495
+lane_tile,hold_slack_ns,0.012629
 lane_tile,period_ns,0.903
-lane_tile,power_mw,9.98935
-lane_tile,setup_slack_ns,0.02011
-lane_tile,synth_cells,30729
+lane_tile,power_mw,9.98827
+lane_tile,setup_slack_ns,0.016979
+lane_tile,synth_cells,30232
 lane_tile,timed_endpoints,13508
-lane_tile,wire_length_um,190997
+lane_tile,wire_length_um,193807
