@@ -80,14 +80,16 @@ $(TILE_BUILD)/place.done: $(TILE_BUILD)/place.hash
 	touch $@
 
 # Hold the placed tile to its constraints, its floorplan and its scan chains
+# The two modes are timed side by side, each in its own session with its own log and result file; both must pass.
 $(TILE_BUILD)/gate.done: $(TILE_BUILD)/gate.hash
 	rm -f $(TILE_BUILD)/gate_*.result
 	for mode in func shift; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=3_7_gate_$$mode \
 	    GATE_SDC=$(CURDIR)/constraints/lane_tile_$$mode.sdc GATE_RESULT=$(TILE_BUILD)/gate_$$mode.result \
-	    GATE_TEST_ENABLE=$$( [ $$mode = shift ] && echo scan_en ); \
-	  grep -qx PASS $(TILE_BUILD)/gate_$$mode.result; \
-	done
+	    GATE_TEST_ENABLE=$$( [ $$mode = shift ] && echo scan_en ) > /dev/null & \
+	done; wait
+	for mode in func shift; do grep -qx PASS $(TILE_BUILD)/gate_$$mode.result || { \
+	  echo "lane_tile: flow gate fails in $$mode mode (log 3_7_gate_$$mode.log)"; exit 1; }; done
 	python3 scripts/check_floorplan.py lane_tile
 	touch $@
 
@@ -187,14 +189,17 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.hash
 	touch $@
 
 # Hold the placed top to its constraints in both modes and to its floorplan
+# The two modes are timed side by side, each in its own session with its own log and result file; both must pass.
 $(TOP_BUILD)/gate.done: $(TOP_BUILD)/gate.hash
 	rm -f $(TOP_BUILD)/gate_*.result
 	for mode in func shift; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=3_8_gate_$$mode \
 	    GATE_SDC=$(CURDIR)/constraints/jablonec_thp_$$mode.sdc GATE_RESULT=$(TOP_BUILD)/gate_$$mode.result \
-	    GATE_TEST_ENABLE=$$( [ $$mode = shift ] && echo scan_en ) GATE_SCAN_IDLE=$$( [ $$mode = func ] && echo 1 ); \
-	  grep -qx PASS $(TOP_BUILD)/gate_$$mode.result; \
-	done
+	    GATE_TEST_ENABLE=$$( [ $$mode = shift ] && echo scan_en ) GATE_SCAN_IDLE=$$( [ $$mode = func ] && echo 1 ) \
+	    > /dev/null & \
+	done; wait
+	for mode in func shift; do grep -qx PASS $(TOP_BUILD)/gate_$$mode.result || { \
+	  echo "jablonec_thp: flow gate fails in $$mode mode (log 3_8_gate_$$mode.log)"; exit 1; }; done
 	python3 scripts/check_floorplan.py jablonec_thp
 	touch $@
 

@@ -31,7 +31,7 @@ $(TILE_BUILD)/route.hash: $(TILE_BUILD)/cts.done FORCE
 	$(call stamp,$(TILE_ROUTE_INPUTS),threads=$(TILE_BACKEND_CORES))
 
 $(TILE_BUILD)/eco.hash: $(TILE_BUILD)/route.done FORCE
-	$(call stamp,$(TILE_ECO_INPUTS),$(TILE_PLACE_DONT_USE))
+	$(call stamp,$(TILE_ECO_INPUTS),$(TILE_PLACE_DONT_USE) route=$(TILE_ECO_ROUTE))
 
 $(TILE_BUILD)/vt.hash: $(TILE_BUILD)/eco.done FORCE
 	$(call stamp,$(TILE_VT_INPUTS),$(TILE_VT_SETTINGS))
@@ -55,18 +55,29 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.hash
 # stage reads. Two sessions: extraction (vt_extract.tcl), then the repair and the routing of the nets it touched
 # (eco.tcl), since extraction drops the router's patches from the wires that the repair keeps. The ECO's
 # constraints leave the scan enable free, so that it buffers the enable's net and repairs the shift paths.
+#
+# TILE_ECO_ROUTE = all routes every signal net again after the repair. TILE_ECO_ROUTE = incremental routes only the
+# nets that the repair touched, and routes every net again when that fails. On the tile of record (run T11) the
+# incremental route stops with DRT-1231 (a scan flop's SI pin without an access point) about 17 minutes in, and the
+# stage then routes every net from the same inputs, so the default goes there directly and gives the same database
+# without the failed attempt (run record Lane tile with pcs_valid out of the target select).
+TILE_ECO_ROUTE := all
 TILE_ECO_FILES = VT_INPUT=5_3_fillcell.odb VT_SPEF=$(TILE_RESULTS)/5_4_eco_before.spef \
   ECO_SPEF=$(TILE_RESULTS)/5_4_eco_before.spef ECO_SDC=$(CURDIR)/constraints/lane_tile_flow.sdc
 $(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.hash
+	case "$(TILE_ECO_ROUTE)" in all|incremental) ;; *) echo "eco: TILE_ECO_ROUTE is all or incremental"; exit 1;; esac
 	rm -f $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/5_4_eco_before.spef
 	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  $(TILE_ECO_FILES)
 	test -s $(TILE_RESULTS)/5_4_eco_before.spef
-	$(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TILE_ECO_FILES) || { \
-	  echo "eco: the incremental route failed (log 5_4_eco.log), so every signal net is routed again"; \
-	  rm -f $(TILE_RESULTS)/5_4_eco.odb; \
+	if [ "$(TILE_ECO_ROUTE)" = incremental ]; then \
+	  $(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TILE_ECO_FILES) || { \
+	    echo "eco: the incremental route failed (log 5_4_eco.log), so every signal net is routed again"; \
+	    rm -f $(TILE_RESULTS)/5_4_eco.odb; }; \
+	fi
+	test -s $(TILE_RESULTS)/5_4_eco.odb || \
 	  $(TILE_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all $(TILE_ECO_FILES) \
-	    ECO_ROUTE_ALL=1; }
+	    ECO_ROUTE_ALL=1
 	test -s $(TILE_RESULTS)/5_4_eco.odb
 	touch $@
 

@@ -103,9 +103,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Remove every signal net's wires when the stage is run again after a failed incremental route
+# Remove every signal net's wires when the whole tile is to be routed again
 # In tile run T11 the router stopped with DRT-1231 (a scan flop's SI pin without an access point) when it kept the
-# wires of the unchanged nets, so the make rule then reruns the stage with ECO_ROUTE_ALL=1.
+# wires of the unchanged nets. The make rule therefore sets ECO_ROUTE_ALL=1 by default (TILE_ECO_ROUTE = all), and
+# after a failed incremental route when TILE_ECO_ROUTE = incremental.
 if {[env_var_equals ECO_ROUTE_ALL 1]} {
   puts "ECO: every signal net is routed again"
   foreach net [$block getNets] {
