@@ -28,6 +28,12 @@ SIGNOFF_SCRIPT_THREADS := 2
 # Extra options of a level's sign-off run: after a change that moves its figures, SIGNOFF_ARGS=--record renews that
 # level's rows of runs/signoff.csv, to be committed (CI can't record)
 SIGNOFF_ARGS :=
+# The release bars: with no row in signoff/pending, both levels' sign-off runs are release runs (signoff's
+# --release: nothing may be open, and the tile's extra bench does not count for coverage and mutants), so that the
+# run that closes the block is also its release run. SIGNOFF_RELEASE = no runs them at the ordinary bars.
+SIGNOFF_PENDING_ROWS := $(shell grep -cvE '^[[:space:]]*(\#|$$)' signoff/pending 2>/dev/null || true)
+SIGNOFF_RELEASE := $(if $(filter-out 0,$(or $(SIGNOFF_PENDING_ROWS),0)),no,yes)
+SIGNOFF_RUN_ARGS = $(if $(filter yes,$(SIGNOFF_RELEASE)),--release) $(SIGNOFF_ARGS)
 # Parts that run at once: one in each of the three lanes above (the tile's sign-off run takes the top's lane's
 # place when the top's flow ends first)
 SIGNOFF_JOBS := 3
@@ -80,7 +86,7 @@ signoff-layout-jablonec_thp: signoff-layout-lane_tile
 # Run the tile's sign-off run and its scripts as soon as the tile is built
 signoff-part-signoff-lane_tile: signoff-layout-lane_tile
 	$(SIGNOFF_PART) signoff-lane_tile $(SIGNOFF_TILE_THREADS) '$(SIGNOFF_TILE_DATABASES)' \
-	  signoff run signoff/lane_tile.toml -j $(SIGNOFF_TILE_THREADS) --out $(SIGNOFF_DIR)/lane_tile $(SIGNOFF_ARGS)
+	  signoff run signoff/lane_tile.toml -j $(SIGNOFF_TILE_THREADS) --out $(SIGNOFF_DIR)/lane_tile $(SIGNOFF_RUN_ARGS)
 
 signoff-part-own-checks-lane_tile: signoff-layout-lane_tile
 	$(SIGNOFF_PART) own-checks-lane_tile $(SIGNOFF_SCRIPT_THREADS) '$(SIGNOFF_TILE_DATABASES)' \
@@ -93,7 +99,7 @@ signoff-part-scan-shift-lane_tile: signoff-part-own-checks-lane_tile
 # Run the top's sign-off run once the top is built and the tile's run has ended
 signoff-part-signoff-jablonec_thp: signoff-layout-jablonec_thp signoff-part-signoff-lane_tile
 	$(SIGNOFF_PART) signoff-jablonec_thp $(SIGNOFF_TOP_THREADS) '$(SIGNOFF_TOP_DATABASES)' \
-	  signoff run signoff/jablonec_thp.toml -j $(SIGNOFF_TOP_THREADS) --out $(SIGNOFF_DIR)/jablonec_thp $(SIGNOFF_ARGS)
+	  signoff run signoff/jablonec_thp.toml -j $(SIGNOFF_TOP_THREADS) --out $(SIGNOFF_DIR)/jablonec_thp $(SIGNOFF_RUN_ARGS)
 
 # Write the analysis views once for the power report and flat timing
 # Views that fail are removed, so that neither part reads those of an earlier build.

@@ -55,7 +55,9 @@ minutes=$(( ($(date +%s) - start + 30) / 60 ))
 case $part in
   signoff-*)
     line=$(grep -o '^SIGNOFF [A-Z]*' $log | tail -1)
-    echo "${line:-SIGNOFF ERROR (no verdict line)} signoff ${part#signoff-}" > $verdict
+    bars=
+    case " $* " in *" --release "*) bars=" at the release bars";; esac
+    echo "${line:-SIGNOFF ERROR (no verdict line)} signoff ${part#signoff-}$bars" > $verdict
     ;;
   *)
     if [ $status -eq 0 ]; then
