@@ -314,6 +314,17 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 28,450 final
      - die 2196.1 x 84.0
      - Top routed to GDS, section Experiment E12
+   * - R12
+     - the committed flow of commit a1049ff (E11's clock-tree stage, the drawn trunk) around tile T11's build, ``make signoff SIGNOFF_ARGS=--record`` from the tile's views on
+     - GDS, ``SIGNOFF PASS`` (28 checks); tile clock pins at SS west 333.4 to 334.1 ps, east 331.9 to 335.6 ps; flat timing misses clk insertion at SS, 600.7 ps against 595 (T11's tree is 25 ps deeper than T9's); top's rows of ``runs/signoff.csv``
+     - +64.8 (sign-off); +42.3 (flow); +16.9 (flat)
+     - 0
+     - +8.3 (sign-off); +8.3 (flow); +6.6 (flat)
+     - 0
+     - 0
+     - 4,274
+     - die 2196.1 x 84.0
+     - Top around tile T11, sections R12's flow, R12's checks and The clock insertion miss
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
 

@@ -337,3 +337,39 @@ run on the real flows, so the 14 threads of the tile's back end and the times ab
 next clean run. ``make analysis-views`` on copies of the final databases of R11 and T9 wrote R11's netlists and
 parasitics again (the same but for the SPEF files' date lines), and did nothing when run again. ``make -n ci`` gives
 the same commands as before the change.
+
+Measured in the session of run R12
+----------------------------------
+
+A clean run of commit a1049ff was started at 16:34:57 UTC and stopped at 16:52 in the tile's clock-tree stage, for
+the reasons in the run record Top around tile T11, section Why R12 and not a clean run. In those 17 minutes, on a
+machine with no other job, the tile's synthesis, floorplan, placement and flow gate ended (T11's own build: 25
+minutes beside other jobs).
+
+The top of R12 was then built around T11's build with the committed order, from the tile's views on (16:53 UTC).
+Its times, with ``make signoff``'s parts beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Minutes
+     - Beside it
+   * - The top's views and flow, 8 threads
+     - 117 (R11: 134)
+     - the tile's sign-off run (67 minutes, 4 threads), the tile's own checks and scan shift (8 minutes, 2
+       threads), and a release run of the tile (about 80 minutes, 4 threads)
+   * - The top's checks, to the last verdict
+     - 72 (top sign-off run 71 on 9 threads, power report 41, own checks, scan shift and flat timing 63 on 3)
+     - experiment E13's flow (8 threads) for the last 34 minutes
+
+The tile's back end was not timed again. Its own build (T11) took 95 minutes in detailed routing and 67 in its
+ECO stage beside other jobs; from commit 25b0709 on, the ECO stage routes every net directly (the path T11 took
+after its incremental route failed), which takes the 19 minutes of the failed attempt off, and the flow gates time
+their two modes side by side (about 5 minutes off the top's gate, 1 off the tile's).
+
+The projection for a clean run of main is therefore: tile 17 (measured) + clock tree 3 + global route 12 + detailed
+route 50 to 95 + ECO 30 to 48 + Vt and final 8, that is 120 to 183 minutes; the top's flow about 112; the checks
+about 75; in all 5 hours 7 minutes to 6 hours 10 minutes, depending on the tile's detailed route on an idle
+machine, which has not been measured at 14 threads. ``scripts/stage_times.py`` writes the stage table of the next
+clean run from its build folder.

@@ -45,10 +45,15 @@ proc clock_arrival_summary {} {
   # Bring arrivals up to date
   sta::worst_slack_cmd max
 
-  # Tiles' clock pins
+  # Tiles' clock pins, and the west half's (lanes 0 to 7) and the east half's (lanes 8 to 15) apart
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lane_tile"] -filter "name == clk"] {
+    set half east
+    if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [get_full_name $pin] -> lane] && $lane < 8} {
+      set half west
+    }
     dict for {corner time} [clock_pin_arrival $pin] {
       dict lappend summary pins,$corner $time
+      dict lappend summary $half,$corner $time
       dict lappend summary tiles,$corner [expr {$time + [tile_insertion $corner]}]
     }
   }
@@ -90,6 +95,13 @@ proc report_clock_arrivals {label} {
     set pins [dict get $summary pins,$corner]
     puts [format "%s %s: tile clock pins %.1f to %.1f ps (mean %.1f), tile registers at mean %.1f ps" \
       $label $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [mean_of $pins] $tile_mean]
+    if {[dict exists $summary west,$corner] && [dict exists $summary east,$corner]} {
+      set west [dict get $summary west,$corner]
+      set east [dict get $summary east,$corner]
+      puts [format "%s %s: tile clock pins west (lanes 0 to 7) %.1f to %.1f ps, east (lanes 8 to 15) %.1f to %.1f ps" \
+        $label $corner [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$west] [tcl::mathfunc::min {*}$east] \
+        [tcl::mathfunc::max {*}$east]]
+    }
     puts [format "%s %s: top registers %.1f to %.1f ps (mean %.1f, skew %.1f), tiles minus registers %.1f ps" \
       $label $corner [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $register_mean \
       [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}] \

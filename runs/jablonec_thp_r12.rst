@@ -1,0 +1,197 @@
+Top around tile T11 (run R12) and smaller trunk buffers (experiment E13)
+=========================================================================
+
+Run R12 is the first top built around tile T11, the tile whose ``pcs_valid`` no longer reaches the target select
+(the run record Lane tile with pcs_valid out of the target select), with the clock-tree stage of experiment E11 and
+the trunk drawn by script (experiment E12). Both levels read ``SIGNOFF PASS``, and every own script passes but flat
+timing, which misses clock insertion at SS by 5.7 ps. Experiment E13 takes that out of the trunk.
+
+Why R12 and not a clean run
+---------------------------
+
+This session began with ``make signoff`` from a clean clone of commit a1049ff under ``/work`` (16:34:57 UTC). It was
+stopped at 16:52, in the tile's clock-tree stage, once two things were read:
+
+- The top's rows of ``runs/signoff.csv`` at a1049ff were R11's. Experiment E12, which brought the drawn trunk that
+  a1049ff builds, read the top's cell area at 2512.4 um2 against R11's 2637.9 um2 (4.8% less, counted by an
+  OpenROAD script on both final databases the way sign-off counts it), while sign-off's record check allows 2%. The
+  top's sign-off run in that clean run would have failed ``record``. R12 came out at 2387.5 um2, 9.5% under R11.
+- T11's own build took 95 minutes in detailed route and 19 plus 48 minutes in its ECO stage (the failed
+  incremental route, then every net) at 14 threads on a machine shared with other jobs. With those times the run
+  would have ended at about six and a half hours, after the session's landing time.
+
+Its tile synthesis, floorplan, placement and flow gate took 17 minutes on the otherwise idle machine (T11's own
+build: 25 minutes beside other jobs).
+
+R12 was therefore built in T11's own build folder (a checkout of a1049ff's files), with
+``make signoff SIGNOFF_ARGS=--record`` from 16:53 UTC, so that both levels' sign-off runs write their figures. The
+tile's clock-tree and routing stamps were written again by hand first: their inputs differ from T11's build only
+in the comments of commit e0ea9fd (``git show e0ea9fd`` changes no line that is not a comment), so the tile was
+not built again. The lock was not compared in that checkout (``N/A``); CI compares it.
+
+R12's flow
+----------
+
+The top's flow ran at its eight threads beside the tile's sign-off run (four threads, 16:53 to 17:59), the tile's
+own checks and scan shift (two threads, 16:53 to 17:01), and a release run of the tile (four threads, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - To (UTC)
+     - Minutes
+   * - The tile's views (three corners, each in its own session)
+     - 16:55
+     - 2.0
+   * - Synthesis
+     - 16:56
+     - 1.2
+   * - Floorplan and placement
+     - 17:15
+     - 19.0
+   * - Flow gate (the two modes one after the other, as at a1049ff)
+     - 17:25
+     - 9.8
+   * - Clock trunk and tree
+     - 17:30
+     - 5.4
+   * - Global route, with the trunk drawn
+     - 17:49
+     - 18.9
+   * - Detailed route and fill
+     - 18:14
+     - 25.1
+   * - ECO stage
+     - 18:38
+     - 23.6
+   * - Vt stage
+     - 18:40
+     - 2.5
+   * - Final stage
+     - 18:49
+     - 9.2
+
+The top's flow took 117 minutes (R11: 134 with the four lost ones). Before its ECO the top read setup +34.3 ps and
+hold +4.3 ps against the ECO's 10 ps hold margin: 47 endpoints, mended with 29 hold buffers (R11: 1,154 endpoints,
+1,242 buffers). The flow's final report reads setup +42.3 ps and hold +8.3 ps, the tile clock pins at 331.9 to
+335.6 ps at SS (west, lanes 0 to 7, 333.4 to 334.1 ps; east 331.9 to 335.6 ps; mean 333.7) and 253.0 to
+256.4 ps at FF, and the top's registers 18.1 ps (SS) and 13.0 ps (FF)
+after the tiles' registers' mean. The tap balance aims at 11 and 10 ps; E12 read 12.5 and 7.0 ps with T9, whose
+registers sat later in its tree.
+
+.. image:: jablonec_thp_routed_r12.png
+   :width: 100%
+
+R12's checks
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From (UTC)
+     - Minutes
+     - Verdict
+   * - Tile sign-off run (4 threads)
+     - 16:53
+     - 67
+     - ``SIGNOFF PASS lane_tile``, 26 checks; its figures written again, and ``runs/signoff.csv``'s tile rows are
+       unchanged by them
+   * - Tile own checks, then its scan shift (2 threads)
+     - 16:53
+     - 4 and 4
+     - PASS, PASS
+   * - Top sign-off run (9 threads)
+     - 18:49
+     - 71
+     - ``SIGNOFF PASS jablonec_thp``, 28 checks: setup +64.8 ps (R11 +35.7), hold +8.3 ps (R11 +3.2), 188.9 mW
+       (its workload's average, each tile at its own run's figure), cell area 2387.5 um2, wire 247,362 um
+   * - Top own checks, then its scan shift (2 threads)
+     - 18:49
+     - 4 and 7
+     - PASS, PASS
+   * - Power report (3 threads)
+     - 18:51
+     - 41
+     - PASS: full load 375.6 mW, eight lanes 196.8 mW (52.4%), idle 18.4 mW (4.9%), standard cells at TT
+   * - Flat timing (3 threads)
+     - 19:00
+     - 52
+     - FAIL: clk insertion 600.7 ps at SS in both modes (limit 595); setup +16.9 ps at SS, hold +6.6 ps at FF,
+       skew 77.3 ps
+
+The checks took 72 minutes from the top's final stage to the top's sign-off verdict (20:01 UTC), beside experiment
+E13's flow for their last 34 minutes. ``runs/r12_signoff_excerpt.txt`` and ``runs/r12_flat_excerpt.txt`` hold the
+excerpts (written by ``scripts/signoff_excerpt.py`` and copied from the sessions' summaries).
+
+A release run of the tile (``signoff run signoff/lane_tile.toml --release``, four threads, 17:15 to about 18:35,
+into a folder of its own) read ``SIGNOFF PASS lane_tile`` with 27 checks, its record compared: the tile's own
+bench alone covers 100% of lines and branches and catches 27 of 30 and 18 of 20 mutants (90%, bars 85% and 70%),
+which is what binds at a release.
+
+The clock insertion miss
+------------------------
+
+Flat timing reads clk's latest register at 600.7 ps at SS, in a tile, and the project's clock tree report (own
+checks, which pass at their 595 ps limit) 594.6 ps at ``g_lane[11].u_tile/u_stage_1.g_group[1].g_head`` with
+lane 11's clock pin at 350.2 ps late and 244.4 ps of the tile's own tree. Two parts add up to it:
+
+- The tile's tree. T11's latest register sits at 244.4 ps at SS against T9's 219.1 ps. In T11, 356 registers
+  (head and plain registers of groups 0 to 3 in stages 1 to 5) read 235 to 245 ps, about 30 ps after the rest of
+  the tree, which ends near 215 ps. They are exactly the registers behind ``delaybuf_4_clk``, one of the four delay
+  buffers that the tree builder put under the second level of the tile's tree. Read from the tile's own clock tree
+  report at SS, the registers behind ``delaybuf_2`` to ``delaybuf_5`` (153, 101, 356 and 101 of them, behind 6, 4,
+  14 and 4 clock gates) sit at 202 to 209, 197 to 201, 236 to 244 and 194 to 200 ps. The tile's plan gives its tree
+  250 ps, so the tile is within its share.
+- The trunk. Sign-off's measure reads the tiles' clock pins at 331.9 to 335.6 ps at SS. The plan gives the trunk
+  300 ps. ``scripts/trunk_path.tcl`` on the routed top reads seven buffers on the way to lane 0 and to lane 11
+  (root, two repeaters, the half's branch, a repeater, the quarter's branch and the pair's branch), 221 ps of
+  buffer delay and 127 ps of wire, and input slews of 57 to 85 ps at the repeaters and branches at the end of
+  each 130 to 190 um span.
+
+The tile is T11, the tile of record, which passes at its level and at the release bars. A tile whose tree drops
+that delay buffer would be a new tile, and the top around it a new top. The trunk is the part over its plan, and
+a change there keeps T11. E13 therefore changes the trunk.
+
+Experiment E13: smaller trunk buffers
+-------------------------------------
+
+With the same routed wires and parasitics (R12's final database and its SPEF, one slow-corner OpenSTA session), the
+trunk's buffers were swapped in place and the sixteen clock pins timed again (late arrival at SS, with the derate,
+lanes 0, 7, 8, 11 and 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk buffers
+     - Lane clock pins (ps)
+     - Slew at the pins (ps)
+   * - R12: BUFx24 root and branches, BUFx16f repeaters
+     - 355.3, 355.4, 356.7, 357.1, 353.2
+     - 41.9 to 43.9
+   * - BUFx24 repeaters
+     - 371.4 to 373.2 (16 ps later)
+     -
+   * - BUFx10 repeaters
+     - 363.8 to 367.7 (10 ps later)
+     -
+   * - BUFx12f repeaters
+     - 345.4 to 349.4 (8 ps earlier)
+     - 41.9 to 43.9
+   * - BUFx16f branches
+     - 340.4 to 344.2 (13 ps earlier)
+     -
+   * - BUFx12f branches
+     - 336.4 to 340.1 (17 ps earlier)
+     - 46.7 to 48.8
+   * - BUFx12f repeaters and BUFx16f branches
+     - 332.5 to 336.3 (21 ps earlier)
+     - 43.3 to 45.4
+
+Every span is resistive, so the input capacitance of the buffer at its far end costs more than that buffer's
+drive gains: a BUFx24 loads its span with 2.3 fF. Of the ``f`` cells, BUFx12f and BUFx16f drive the next span
+about as well with less input capacitance; BUFx10 is too weak. E13 builds the trunk with BUFx16f at the root and
+the branches and BUFx12f as repeaters (``flow/jablonec_thp/backend/clock_trunk.tcl``), from R12's placement, with
+the committed flow otherwise (the build of R12 copied up to its flow gate, and the flow run from the clock tree at
+its eight threads).
