@@ -9,19 +9,19 @@ jablonec_thp,bench_idle_end_ns,13829.5
 jablonec_thp,bench_idle_start_ns,12023.5
 jablonec_thp,bench_lane_latency_cycles,7
 jablonec_thp,bench_reenable_cycles,9
-jablonec_thp,cell_area_um2,2637.94
+jablonec_thp,cell_area_um2,2387.49
 jablonec_thp,core_area_um2,179488
 jablonec_thp,die_area_um2,184410
 jablonec_thp,excepted_endpoints,656
 jablonec_thp,exceptions,18
-jablonec_thp,hold_slack_ns,0.003187
+jablonec_thp,hold_slack_ns,0.008304
 jablonec_thp,max_delays_ns,0.903
 jablonec_thp,period_ns,0.903
-jablonec_thp,power_mw,189.79
-jablonec_thp,setup_slack_ns,0.035676
+jablonec_thp,power_mw,188.885
+jablonec_thp,setup_slack_ns,0.064794
 jablonec_thp,synth_cells,4274
 jablonec_thp,timed_endpoints,35990
-jablonec_thp,wire_length_um,243867
+jablonec_thp,wire_length_um,247362
 lane_tile,bench_codes_per_cycle,1536
 lane_tile,bench_cycles,15315
 lane_tile,bench_eight_end_ns,12014.5
