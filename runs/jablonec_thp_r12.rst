@@ -121,6 +121,13 @@ R12's checks
      - FAIL: clk insertion 600.7 ps at SS in both modes (limit 595); setup +16.9 ps at SS, hold +6.6 ps at FF,
        skew 77.3 ps
 
+Flat timing of R12 was run again on the same views for the functional mode at both corners (20:09 to 20:25 UTC,
+in a scratch build), with the input-bus report that ``scripts/flat_timing.tcl`` now writes (``input_slack.rpt``).
+``pcs_valid`` reads setup +69.8 ps at SS and hold +21.2 ps at FF, against ``pcs_data``'s +194.7 ps and +16.6 ps,
+so its window is now as wide as ``pcs_data``'s on the hold side, where R11 read +2.0 ps and E12 +2.7 ps with T9.
+The narrowest hold at FF is now ``lane_enable`` (+6.6 ps, into the top's ``lane_active`` registers), the narrowest
+setup at SS inside the tiles (+16.9 ps). The ring's inputs read +10.8 ps of hold or more at FF.
+
 The checks took 72 minutes from the top's final stage to the top's sign-off verdict (20:01 UTC), beside experiment
 E13's flow for their last 34 minutes. ``runs/r12_signoff_excerpt.txt`` and ``runs/r12_flat_excerpt.txt`` hold the
 excerpts (written by ``scripts/signoff_excerpt.py`` and copied from the sessions' summaries).
