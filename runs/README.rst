@@ -333,11 +333,13 @@ The time of ``make signoff`` stage by stage, and the order in which it now runs 
 Runs of record
 --------------
 
-The tile of record is T9. The clean ``make signoff`` run of commit 1f8a51a rebuilt it byte for byte (27 checks passed in that run, against 26 in T9's own run ``make signoff-run-lane_tile SIGNOFF_ARGS=--record``, which wrote the tile's rows of ``runs/signoff.csv``).
+The tile of record is T11 (the run record Lane tile with pcs_valid out of the target select). Run R12's ``make signoff`` in T11's build ran its sign-off again (``SIGNOFF PASS lane_tile``, 26 checks, figures unchanged), and a release run of it read ``SIGNOFF PASS`` with 27 checks (the run record Top around tile T11, section R12's checks).
 
-The top of record is R11, the top of that clean run, which took 9 hours 9 minutes of machine time over two sessions. It reads ``SIGNOFF PASS jablonec_thp`` (30 checks, 1 hour 32 minutes on eight threads), and its figures are in ``runs/signoff.csv``. Flat timing of R11 with T9 misses setup at SS by 0.5 ps on ``pcs_valid[10]`` and ``pcs_valid[11]``, because the last trunk span into the west eight-tile branch leaves M6 for M4 at 15 places and moves the block's reference register arrival 9.6 ps later while lanes 10 and 11 keep theirs (the run record Top routed to GDS, sections The west half's span into its eight-tile branch and Run R11).
+The top of record is R12, built around T11 with the flow of commit a1049ff from the tile's views on, in T11's build folder and not from a clean checkout. It reads ``SIGNOFF PASS jablonec_thp`` (28 checks, setup +64.8 ps, hold +8.3 ps), and its figures are in ``runs/signoff.csv``. Flat timing of R12 passes setup (+16.9 ps at SS) and hold (+6.6 ps at FF) but reads clk insertion at 600.7 ps at SS against 595 ps: T11's tree puts a group of 356 registers 30 ps after the rest of its tree, and the trunk takes about 334 ps against its plan's 300 (the run record Top around tile T11, section The clock insertion miss). Experiment E13 gives the trunk smaller buffers.
 
-Earlier tops, for comparison with R11:
+The clean run of commit 1f8a51a (R11 with T9, 9 hours 9 minutes over two sessions) is the last that ran ``make signoff`` end to end from a clean checkout.
+
+Earlier tops, for comparison with R11 and R12:
 
 .. list-table::
    :header-rows: 1
@@ -370,6 +372,13 @@ Earlier tops, for comparison with R11:
      - 45.2 (``lane_active[0]``)
      - 6.3 ps before
      - ``SIGNOFF PASS``, 30 checks, setup +35.7 ps, hold +3.2 ps
+   * - R12 (flow of commit a1049ff, tile T11)
+     - +16.9, +6.6
+     - 600.7 (skew 77.3)
+     - 594.6
+     - 25.1 (``u_crossing.crossing_core.cmd_wdata[59]``)
+     - 18.1 ps after
+     - ``SIGNOFF PASS``, 28 checks, setup +64.8 ps, hold +8.3 ps
 
 R9 is the last top that passed flat timing as well. Neither R9 nor R10 can be rebuilt exactly, because their lane control registers' cells were stacked in the order of their memory addresses until commit 9945e47 (the run record Top routed to GDS, section Placement that followed memory addresses). Experiments E9 and E10 gave the far lane enable registers a clock buffer of their own and were not adopted. Experiment E11 put a sibling of the leaf buffer at each such register and took the worst register clock pin to 28.7 ps at TT on R11's placement, with sign-off's timing group passing. It is not in the flow yet.
 
