@@ -202,3 +202,61 @@ about as well with less input capacitance; BUFx10 is too weak. E13 builds the tr
 the branches and BUFx12f as repeaters (``flow/jablonec_thp/backend/clock_trunk.tcl``), from R12's placement, with
 the committed flow otherwise (the build of R12 copied up to its flow gate, and the flow run from the clock tree at
 its eight threads).
+
+E13's build ran from 19:27 UTC, beside R12's checks and a CI run: clock tree 4 minutes, global route 17, detailed
+route 26, ECO 23 (51 hold endpoints before it, 32 hold buffers), Vt 2, final 9, 81 minutes in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS unless marked
+     - R12
+     - E13
+   * - Tile clock pins, west (lanes 0 to 7), sign-off's measure
+     - 333.4 to 334.1 ps
+     - 309.9 to 310.9 ps
+   * - Tile clock pins, east (lanes 8 to 15)
+     - 331.9 to 335.6 ps
+     - 309.4 to 312.7 ps
+   * - Tile clock pins at FF
+     - 253.0 to 256.4 ps
+     - 232.4 to 235.5 ps
+   * - Top's registers after the tiles' registers' mean, SS and FF (aim 11 and 10)
+     - 18.1 and 13.0 ps
+     - 9.1 and 8.2 ps
+   * - Flow's final timing: setup, hold
+     - +42.3, +8.3 ps
+     - +44.4, +8.0 ps
+   * - Project's clock tree report: insertion, trunk share
+     - 594.6 ps, 350.2 ps
+     - 570.4 ps, 326.0 ps
+   * - Port registers of all tiles about their mean, SS (limit 45)
+     - +42.8 ps
+     - +43.0 ps
+   * - Flat, functional mode at SS: clk insertion (limit 595), skew, setup
+     - 600.7 ps (a miss), 77.3 ps, +16.9 ps
+     - 576.5 ps, 76.9 ps, +16.9 ps
+   * - Flat, functional mode at FF: clk insertion, skew, hold
+     - 434.4 ps, 53.6 ps, +6.6 ps
+     - 406.7 ps, 47.9 ps, +8.0 ps
+   * - Flat ``pcs_valid``: setup at SS, hold at FF
+     - +69.8, +21.2 ps
+     - +61.5, +23.8 ps
+   * - Flat ``pcs_data``: setup at SS, hold at FF
+     - +194.7, +16.6 ps
+     - +191.8, +21.0 ps
+   * - Flat ``lane_enable``: hold at FF
+     - +6.6 ps
+     - +13.6 ps
+
+The trunk's buffers are smaller, so the tile clock pins come 23 ps earlier at SS and 21 ps at FF, and flat
+insertion passes with 18.5 ps to spare. The top's registers stay on their own tap behind its delay buffers, which
+the clock-tree stage sets against the estimated tile clock pins, so they followed the trunk and now sit 9.1 ps
+after the tiles' registers, near the aim, where R12 left them 18.1 ps after. The SLVT share of the top's cells is
+1.4% (27,228 cells), the block's 1.6%, and the gated flops 98.1%. E13 is adopted: the committed flow builds the
+trunk with these cells. E13's flat sessions were the first with the worst paths from the block's inputs appended
+to the path reports, which the integration notes' tables need (three ``clk`` port paths in the slow setup
+report).
+
+.. image:: jablonec_thp_routed_e13.png
+   :width: 100%

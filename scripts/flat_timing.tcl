@@ -53,8 +53,46 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fano
   > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
   > $report_dir/hold_paths.rpt
+# The worst paths from the block's inputs as well, so that each report holds a path of each clock's port budget
+# (the integration notes read the clock arrival that the budgets count from off those paths), even when the
+# block's worst paths are inside the tiles
+report_checks -path_delay max -from [all_inputs] -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+  >> $report_dir/setup_paths.rpt
+report_checks -path_delay min -from [all_inputs] -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+  >> $report_dir/hold_paths.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/electrical.rpt
 report_clock_latency -include_internal_latency > $report_dir/clock_latency.rpt
+
+# Worst setup and hold slack of the paths from each input bus of the block, in input_slack.rpt
+# Each line gives the bus and the worst slack of its paths at this corner for setup (max) and hold (min), or "none"
+# for a side with no timed path from it. This is how a run record reads the margins of one port group, such as
+# pcs_valid against pcs_data, flat.
+set input_buses {}
+foreach port [all_inputs] {
+  regsub {\[[0-9]+\]$} [get_full_name $port] "" bus
+  dict lappend input_buses $bus $port
+}
+set listing [open $report_dir/input_slack.rpt w]
+puts $listing "# bus setup_slack_ps hold_slack_ps"
+foreach bus [lsort [dict keys $input_buses]] {
+  set row $bus
+  foreach side {max min} {
+    set worst ""
+    foreach path [find_timing_paths -from [dict get $input_buses $bus] -path_delay $side -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      append row " none"
+    } else {
+      append row [format " %.1f" $worst]
+    }
+  }
+  puts $listing $row
+}
+close $listing
 
 # Count the endpoints that miss, and list them with their slack, and their count by the instance that holds them
 # (a tile copy, or "top" for the top's own cells and ports), in side_failing_endpoints.rpt
