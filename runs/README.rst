@@ -325,6 +325,17 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 4,274
      - die 2196.1 x 84.0
      - Top around tile T11, sections R12's flow, R12's checks and The clock insertion miss
+   * - E13
+     - R12's placement, the trunk's root and branch buffers BUFx16f and its repeaters BUFx12f (were BUFx24 and BUFx16f), from the clock tree; adopted
+     - GDS; tile clock pins at SS west 309.9 to 310.9 ps, east 309.4 to 312.7 ps; flat clk insertion 576.5 ps at SS (limit 595), flat timing passes in the functional mode
+     - +44.4 (flow); +16.9 (flat)
+     - 0
+     - +8.0 (flow); +8.0 (flat)
+     - 0
+     - 0
+     - 4,274
+     - die 2196.1 x 84.0
+     - Top around tile T11, section Experiment E13
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
 
