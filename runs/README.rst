@@ -326,8 +326,8 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - die 2196.1 x 84.0
      - Top around tile T11, sections R12's flow, R12's checks and The clock insertion miss
    * - E13
-     - R12's placement, the trunk's root and branch buffers BUFx16f and its repeaters BUFx12f (were BUFx24 and BUFx16f), from the clock tree; adopted
-     - GDS; tile clock pins at SS west 309.9 to 310.9 ps, east 309.4 to 312.7 ps; flat clk insertion 576.5 ps at SS (limit 595), flat timing passes in the functional mode
+     - R12's placement, the trunk's root and branch buffers BUFx16f and its repeaters BUFx12f (were BUFx24 and BUFx16f), from the clock tree; not adopted
+     - GDS; tile clock pins at SS west 309.9 to 310.9 ps, east 309.4 to 312.7 ps; flat clk insertion 576.5 ps at SS (limit 595), flat timing passes in both modes; ``SIGNOFF FAIL``: the drawn trunk shorts on M4 at ``clock_trunk_we_repeater_1`` (routing, lvs)
      - +44.4 (flow); +16.9 (flat)
      - 0
      - +8.0 (flow); +8.0 (flat)

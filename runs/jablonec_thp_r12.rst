@@ -4,7 +4,9 @@ Top around tile T11 (run R12) and smaller trunk buffers (experiment E13)
 Run R12 is the first top built around tile T11, the tile whose ``pcs_valid`` no longer reaches the target select
 (the run record Lane tile with pcs_valid out of the target select), with the clock-tree stage of experiment E11 and
 the trunk drawn by script (experiment E12). Both levels read ``SIGNOFF PASS``, and every own script passes but flat
-timing, which misses clock insertion at SS by 5.7 ps. Experiment E13 takes that out of the trunk.
+timing, which misses clock insertion at SS by 5.7 ps. Experiment E13 takes that out of the trunk with smaller
+buffers, and passes flat timing, but its drawn trunk shorts at one repeater with the smaller cells, so it is not
+adopted.
 
 Why R12 and not a clean run
 ---------------------------
@@ -249,12 +251,28 @@ route 26, ECO 23 (51 hold endpoints before it, 32 hold buffers), Vt 2, final 9, 
      - +6.6 ps
      - +13.6 ps
 
+E13's sign-off run (``signoff run signoff/jablonec_thp.toml --record``, 9 threads, 20:49 to 22:06 UTC, beside the
+flat sessions, the scan shift, the power report and ``make handoff``) reads ``SIGNOFF FAIL``: 26 checks pass, and
+routing and lvs fail on the drawn trunk. lvs finds one short, ``clock_trunk_w_branch_clock`` to
+``clock_trunk_wew_branch_clock`` on M4 at (666.25, 78.64) um, which is where ``clock_trunk_we_repeater_1`` stands
+(666.25 um); routing finds that short, three M4 end-of-line keep-out markers between the same two nets there, and
+three M3 spacing markers between VDD and the trunk at the root (1097.79 um), ``clock_trunk_ww_branch`` (266.19 um)
+and ``clock_trunk_eee_branch`` (2064.39 um). The drawn trunk's columns and landings were fitted to BUFx24 and
+BUFx16f, whose pins lie elsewhere in the cell: with the smaller cells, a span's M5 column and its M4 landing meet
+the neighbouring buffer's pin at the repeater, and the landings at three branch buffers come within M3 spacing of
+the rail. This reading comes from the markers' places; the layout there was not looked at before landing, and the
+flow's detailed route did not stop on them (``flow/jablonec_thp/backend/trunk_wires.tcl`` draws fixed wires, which
+the router keeps). E13 is therefore not adopted: the committed flow keeps R12's trunk cells, and
+flat insertion stays a miss of R12. The fix is to draw the landings for the cells' own pin shapes and check the
+trunk's shapes against the rails and each other, then build E13 again.
+
 The trunk's buffers are smaller, so the tile clock pins come 23 ps earlier at SS and 21 ps at FF, and flat
 insertion passes with 18.5 ps to spare. The top's registers stay on their own tap behind its delay buffers, which
 the clock-tree stage sets against the estimated tile clock pins, so they followed the trunk and now sit 9.1 ps
 after the tiles' registers, near the aim, where R12 left them 18.1 ps after. The SLVT share of the top's cells is
-1.4% (27,228 cells), the block's 1.6%, and the gated flops 98.1%. E13 is adopted: the committed flow builds the
-trunk with these cells. E13's flat sessions were the first with the worst paths from the block's inputs appended
+1.4% (27,228 cells), the block's 1.6%, and the gated flops 98.1%. The top's own checks and scan shift pass on E13,
+and flat timing passes in both modes at both corners (shift mode: setup +693.1 ps at SS, hold +8.0 ps at FF).
+E13's flat sessions were the first with the worst paths from the block's inputs appended
 to the path reports, which the integration notes' tables need (three ``clk`` port paths in the slow setup
 report).
 
