@@ -272,7 +272,9 @@ the clock-tree stage sets against the estimated tile clock pins, so they followe
 after the tiles' registers, near the aim, where R12 left them 18.1 ps after. The SLVT share of the top's cells is
 1.4% (27,228 cells), the block's 1.6%, and the gated flops 98.1%. The top's own checks and scan shift pass on E13,
 and flat timing passes in both modes at both corners (shift mode: setup +693.1 ps at SS, hold +8.0 ps at FF).
-E13's flat sessions were the first with the worst paths from the block's inputs appended
+``make handoff`` ran on E13's build as well (21:37 to 22:11 UTC on two threads, beside the power report and the
+sign-off run): it wrote every view and its check passed all 13 parts, the first run of the hand-off on a build
+other than R11's. Since E13 is not adopted, those views are not released. E13's flat sessions were the first with the worst paths from the block's inputs appended
 to the path reports, which the integration notes' tables need (three ``clk`` port paths in the slow setup
 report).
 
