@@ -127,7 +127,7 @@ Tiles route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only power, and
 Clocking
 --------
 
-``clk`` enters at the middle of the top region's north edge and feeds a balanced binary trunk along the north channel with 16 leaves at the tiles' clock pins, each leaf behind the same buffer count and nearly the same wire length (about 900 um). The trunk is balanced by delay, not by length. Its wires are drawn by script after global routing: each span on an M6 track of its own in the north channel, about 0.9 um from any span beside it and on the same track as its twin in the other half, with an M5 column down to each buffer pin and tile clock pin. They are fixed wires, which the detailed router and the ECO stage keep, so a placement always gets the same trunk (the run record Top routed to GDS, section Experiment E12). Up to run R11 the router routed the trunk itself: a span that ran back toward its driver beside the span that came out of it was 2 to 5 ps slow, and the router took spans off M6 at the edges of its routing clips, which made lanes 0 to 7 about 17 ps late in R11. The branch points now move off their groups' centres only to trim what the loads leave: toward their drivers by 4 um (west) and 8 um (east) at the eight-tile branches, by 2 um at lanes 4 to 7 and 3 um at lanes 12 to 15, and 6 um away from its driver at lanes 8 to 11. On the placement of run R11 that puts the tiles' clock pins at 330.3 to 338.6 ps at SS (E12). The top's registers take their clock from the trunk through a BUFx12 beside the branch of the innermost east pair (lanes 8 and 9); a BUFx4 there drove the span to the top region with 90 ps of slew at SS (run R6), and on the west pair (up to run R8) the feed's load put lanes 6 and 7 4.6 ps behind, where the west half already set the block's insertion. Delay buffers ahead of the registers' tap hold the top's registers at the tiles' registers' mean arrival, so that the top's own port budgets count from the same mean as the whole block's. The clock-tree stage sets them on estimated wires, aimed 11 ps (SS) and 10 ps (FF) early: the drawn trunk puts the feed's end that much later against the tiles' clock pins than the estimate does (E12, 11.0 and 10.7 ps). The routed registers' tree adds about 10 ps more, so the top's registers came 12.5 ps (SS) and 7.0 ps (FF) after the tiles' registers in E12. Each delay buffer moves the estimate by about 13 ps at SS, so the top's registers land within about 10 to 15 ps of the tiles' mean, not closer. The trunk's rule keeps every other net's wire 0.128 um (four times the minimum spacing) from the trunk on M6 and twice the minimum on M7. The trunk's wires have the minimum width: the plan's double width is not legal on ASAP7, whose rules forbid even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the extraction rules model only the minimum width. Its buffers sit at the branch points and are repeated about every 200 um between them, because an unbuffered 500 um branch takes about 240 ps with a slew beyond the Liberty tables. Trunk buffers and the tile's root buffers are SLVT. The tile's tree is built from LVT buffers, and the tile's Vt stage swaps them to SLVT and its clock gates from RVT to LVT on the routed tile, which needs no routing because the kit's Vt twins share their layout. After the tree builder, the tile's flow takes out the root buffer that it puts under each clock gate and sizes the gate to drive the gated tree itself (ICGx3 or ICGx4, SLVT), and takes out the root buffer behind the tile's clock pin together with the first delay buffer of each chain at the pin, so that the trunk's last buffer drives the tree's second level. Taking out the second level as well would put the clock gates' clock pins on the port's net, where the tile's own driving cell gives them more slew than sign-off allows a register's clock pin (60 ps at typical), so it stays.
+``clk`` enters at the middle of the top region's north edge and feeds a balanced binary trunk along the north channel with 16 leaves at the tiles' clock pins, each leaf behind the same buffer count and nearly the same wire length (about 900 um). The trunk is balanced by delay, not by length. Its wires are drawn by script after global routing: each span on an M6 track of its own in the north channel, about 0.9 um from any span beside it and on the same track as its twin in the other half, with an M5 column down to each buffer pin and tile clock pin, and at each buffer pin a short climb from the detailed router's access point through M2, M3 and M4 that keeps clear of the supply vias under the M5 straps and of every other trunk net's climb (an M2 landing runs on to a clear M3 track where the access point stands beside a supply via; the run record Clean run R13, section The drawn trunk's climbs). They are fixed wires, which the detailed router and the ECO stage keep, so a placement always gets the same trunk (the run record Top routed to GDS, section Experiment E12). Up to run R11 the router routed the trunk itself: a span that ran back toward its driver beside the span that came out of it was 2 to 5 ps slow, and the router took spans off M6 at the edges of its routing clips, which made lanes 0 to 7 about 17 ps late in R11. The branch points now move off their groups' centres only to trim what the loads leave: toward their drivers by 4 um (west) and 8 um (east) at the eight-tile branches, by 2 um at lanes 4 to 7 and 3 um at lanes 12 to 15, and 6 um away from its driver at lanes 8 to 11. On the placement of run R11 that puts the tiles' clock pins at 330.3 to 338.6 ps at SS (E12). The top's registers take their clock from the trunk through a BUFx12 beside the branch of the innermost east pair (lanes 8 and 9); a BUFx4 there drove the span to the top region with 90 ps of slew at SS (run R6), and on the west pair (up to run R8) the feed's load put lanes 6 and 7 4.6 ps behind, where the west half already set the block's insertion. Delay buffers ahead of the registers' tap hold the top's registers at the tiles' registers' mean arrival, so that the top's own port budgets count from the same mean as the whole block's. The clock-tree stage sets them on estimated wires, aimed 11 ps (SS) and 10 ps (FF) early: the drawn trunk puts the feed's end that much later against the tiles' clock pins than the estimate does (E12, 11.0 and 10.7 ps). The routed registers' tree adds about 10 ps more, so the top's registers came 12.5 ps (SS) and 7.0 ps (FF) after the tiles' registers in E12. Each delay buffer moves the estimate by about 13 ps at SS, so the top's registers land within about 10 to 15 ps of the tiles' mean, not closer. The trunk's rule keeps every other net's wire 0.128 um (four times the minimum spacing) from the trunk on M6 and twice the minimum on M7. The trunk's wires have the minimum width: the plan's double width is not legal on ASAP7, whose rules forbid even multiples of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the extraction rules model only the minimum width. Its buffers sit at the branch points and are repeated about every 200 um between them, because an unbuffered 500 um branch takes about 240 ps with a slew beyond the Liberty tables. The root and branch buffers are BUFx16f and the repeaters BUFx12f: each span is resistive, so a larger buffer's input capacitance at a span's far end costs more than its drive gains, and these cells put the tile clock pins 23 ps earlier at SS than BUFx24 and BUFx16f did (the run record Top around tile T11, section Experiment E13: smaller trunk buffers). Trunk buffers and the tile's root buffers are SLVT. The tile's tree is built from LVT buffers, and the tile's Vt stage swaps them to SLVT and its clock gates from RVT to LVT on the routed tile, which needs no routing because the kit's Vt twins share their layout. After the tree builder, the tile's flow takes out the root buffer that it puts under each clock gate and sizes the gate to drive the gated tree itself (ICGx3 or ICGx4, SLVT), and takes out the root buffer behind the tile's clock pin together with the first delay buffer of each chain at the pin, so that the trunk's last buffer drives the tree's second level. Taking out the second level as well would put the clock gates' clock pins on the port's net, where the tile's own driving cell gives them more slew than sign-off allows a register's clock pin (60 ps at typical), so it stays.
 
 .. list-table:: Insertion budget at SS, every mode
    :header-rows: 1
@@ -135,7 +135,7 @@ Clocking
    * - Share
      - Figure
    * - trunk, block pin to tile clock pin
-     - 300 ps (measured 330.3 to 338.6 ps at the tile clock pins at SS on the final stage's parasitics, experiment E12; up to 377.3 ps in run R7)
+     - 300 ps (measured 309.4 to 312.7 ps at the tile clock pins at SS on the final stage's parasitics with the trunk's smaller buffers, experiment E13; 331.9 to 335.6 ps with BUFx24 branches and BUFx16f repeaters in run R12; up to 377.3 ps in run R7)
    * - tile tree, clock pin to flop, two gate levels
      - 250 ps (measured 313.7 ps at the latest flop with the tree builder's LVT tree, run T7, and 267.1 ps after the Vt stage, run T8)
    * - held back

@@ -11,11 +11,15 @@ set db [ord::get_db]
 
 # Trunk cells and spacing
 # Repeaters stand at most 200 um apart, and every buffer is SLVT, to keep the trunk's share of the insertion
-# budget near 300 ps. A branch buffer drives two spans, so it is the stronger cell.
+# budget near 300 ps. A branch buffer drives two spans, so it is the stronger cell. The spans are resistive, so a
+# buffer's input capacitance at a span's far end costs more than its drive gains: on run R12's routed trunk, BUFx16f
+# at the root and branches and BUFx12f as repeaters, in place of BUFx24 and BUFx16f, read the tiles' clock pins
+# about 20 ps earlier at SS with the same wires, and BUFx24 repeaters 16 ps later (run record Top around tile T11,
+# section Experiment E13: smaller trunk buffers).
 # ORFS sources this file inside a procedure, so what the procedures below share is global.
 set ::clock_repeat_distance 200.0
-set ::clock_branch_cell BUFx24_ASAP7_75t_SL
-set ::clock_repeater_cell BUFx16f_ASAP7_75t_SL
+set ::clock_branch_cell BUFx16f_ASAP7_75t_SL
+set ::clock_repeater_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
 set feed_cell BUFx12_ASAP7_75t_SL
 

@@ -2,8 +2,9 @@
 
 # Each trunk net is drawn here as fixed wire after global routing: one M6 track along the north channel (its
 # spine), an M5 column from the spine to every pin, and at each buffer pin a short climb from the detailed
-# router's own access point on M1 through M2, M3 and M4. The detailed router neither rips up nor reroutes a fixed
-# net, and the ECO stage keeps it, so the same placement always gets the same trunk.
+# router's own access point on M1 through M2, M3 and M4, clear of the supply vias and of the other nets' climbs.
+# The detailed router neither rips up nor reroutes a fixed net, and the ECO stage keeps it, so the same placement
+# always gets the same trunk.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
@@ -208,6 +209,139 @@ dict for {name entries} $pins {
   }
 }
 
+# The climbs drawn so far, as {net layer x0 y0 x1 y1} centre lines
+set ::trunk_climbs {}
+
+# Collect the supply vias' pads on M2, M3 and M4 around the trunk's row and the feed, as {x_min y_min x_max y_max}
+# The grid joins its M5 straps to the M1 and M2 rails by a stack of vias under the strap at every rail of the
+# strap's net. The rails' own M1 to M2 vias are left out: an access point keeps its spacing to the rails already.
+foreach name {M2 M3 M4} {
+  set ::trunk_supply_pads($name) {}
+}
+set row_low [expr {round($trunk_y - 12.0 * $dbu)}]
+set row_high [expr {round($trunk_y + 12.0 * $dbu)}]
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box yMax] < $row_low || [$box yMin] > $row_high} {
+        continue
+      }
+      set box_via [$box getTechVia]
+      if {$box_via eq "NULL"} {
+        set box_via [$box getBlockVia]
+      }
+      if {[[$box_via getBottomLayer] getName] eq "M1"} {
+        continue
+      }
+      foreach name [list [[$box_via getBottomLayer] getName] [[$box_via getTopLayer] getName]] {
+        if {[info exists ::trunk_supply_pads($name)]} {
+          lappend ::trunk_supply_pads($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+
+# Return whether a climb's piece on a layer keeps clear of the supply vias' pads and of other nets' climbs
+# A piece keeps 0.04 um on M3 and M4, and M2's 0.018 um spacing on M2, from a supply via's pad (run record Top
+# around tile T11, section Experiment E13: smaller trunk buffers: a BUFx16f root's output climbed on M3 beside such
+# a pad). A piece on M3 or M4 keeps 0.1 um along its layer and one track across it from another net's piece on the
+# same layer, which is more than the spacing and end-of-line keep-out rules ask (in E13, two abutting buffers'
+# climbs faced each other on one M4 track); an M2 landing keeps 0.05 um, since two abutting buffers' access points
+# may stand 0.054 um apart.
+proc climb_is_clear {net layer_name x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $layer_name]
+  set half [expr {[$layer getWidth] / 2}]
+  set keep [expr {round(($layer_name eq "M2" ? 0.018 : 0.04) * $dbu)}]
+  set low_x [expr {min($x0, $x1) - $half}]
+  set high_x [expr {max($x0, $x1) + $half}]
+  set low_y [expr {min($y0, $y1) - $half}]
+  set high_y [expr {max($y0, $y1) + $half}]
+  foreach pad $::trunk_supply_pads($layer_name) {
+    lassign $pad pad_x0 pad_y0 pad_x1 pad_y1
+    if {$pad_x1 + $keep > $low_x && $pad_x0 - $keep < $high_x && $pad_y1 + $keep > $low_y
+        && $pad_y0 - $keep < $high_y} {
+      return 0
+    }
+  }
+  set low_x [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  set along [expr {round(($layer_name eq "M2" ? 0.05 : 0.1) * $dbu)}]
+  set across [expr {[$layer getPitch] + [$layer getWidth]}]
+  foreach climb $::trunk_climbs {
+    lassign $climb other other_layer other_x0 other_y0 other_x1 other_y1
+    if {$other eq $net || $other_layer ne $layer_name} {
+      continue
+    }
+    set other_low_x [expr {min($other_x0, $other_x1)}]
+    set other_high_x [expr {max($other_x0, $other_x1)}]
+    set other_low_y [expr {min($other_y0, $other_y1)}]
+    set other_high_y [expr {max($other_y0, $other_y1)}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set near [expr {$other_high_x > $low_x - $along && $other_low_x < $high_x + $along
+        && $other_high_y > $low_y - $across && $other_low_y < $high_y + $across}]
+    } else {
+      set near [expr {$other_high_y > $low_y - $along && $other_low_y < $high_y + $along
+        && $other_high_x > $low_x - $across && $other_low_x < $high_x + $across}]
+    }
+    if {$near} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Choose a buffer pin's climb from its access point at (x, y) toward side, and return {m3_x m4_y column_x}
+# The M3 track is the access point's own unless that stands beside a supply via or another net's climb; then the
+# M2 landing runs on toward side to the first clear track. The M4 track is the nearest to the access
+# point that leaves M3's least area and M5's from the spine, and the column the first clear M5 track beyond M4's
+# least area; each is taken only where its piece keeps clear of the supply vias and of the other climbs, and the
+# column also of the straps and the other columns.
+proc choose_climb {net x y side spine} {
+  set tech [ord::get_db_tech]
+  set m3_pitch [[$tech findLayer M3] getPitch]
+  set m4_pitch [[$tech findLayer M4] getPitch]
+  set m5_pitch [[$tech findLayer M5] getPitch]
+  for {set m3_step 0} {$m3_step < 16} {incr m3_step} {
+    if {$m3_step == 0} {
+      set m3_x $x
+    } else {
+      set m3_x [nearest_track M3 [expr {$x + $side * $m3_step * $m3_pitch}]]
+    }
+    set m2_low [expr {min($x - $side * 18, $m3_x)}]
+    set m2_high [expr {max($x - $side * 18, $m3_x)}]
+    if {![climb_is_clear $net M2 $m2_low $y $m2_high $y]} {
+      continue
+    }
+    set candidates {}
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+      set candidate [expr {[nearest_track M4 $y] + $step * $m4_pitch}]
+      if {abs($candidate - $y) >= 12 && abs($candidate - $spine) >= 60} {
+        lappend candidates [list [expr {abs($candidate - $y)}] $candidate]
+      }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set m4_y [lindex $candidate 1]
+      if {![climb_is_clear $net M3 $m3_x $y $m3_x $m4_y]} {
+        continue
+      }
+      for {set step 0} {$step < 20} {incr step} {
+        set column_x [nearest_track M5 [expr {$m3_x + $side * (60 + $step * $m5_pitch)}]]
+        if {abs($column_x - $m3_x) >= 48
+            && [column_is_clear $column_x [expr {min($m4_y, $spine)}] [expr {max($m4_y, $spine)}]]
+            && [climb_is_clear $net M4 $m3_x $m4_y $column_x $m4_y]} {
+          return [list $m3_x $m4_y $column_x]
+        }
+      }
+    }
+  }
+  utl::error FLW 943 "No clear climb from the access point at ($x, $y) of net $net."
+}
+
 # Add one straight wire, or one via at a point on its lower layer
 # Each wire and each via is a path of its own, as the detailed router writes them, since the router reads a path
 # that turns at a via as pieces.
@@ -272,43 +406,31 @@ dict for {name entries} $pins {
       continue
     }
 
-    # Choose the M4 track of the climb, far enough from the access point for M3's least area and from the spine
-    # for M5's
-    set m4_y ""
-    foreach step {0 1 -1 2 -2 3 -3} {
-      set candidate [expr {[nearest_track M4 $y] + $step * [$layer(M4) getPitch]}]
-      if {abs($candidate - $y) >= 12 && abs($candidate - $spine) >= 60
-          && ($m4_y eq "" || abs($candidate - $y) < abs($m4_y - $y))} {
-        set m4_y $candidate
-      }
-    }
-
-    # Choose the first clear M5 track on the pin's side, far enough for M4's least area
-    set column_x ""
-    for {set step 0} {$step < 20 && $column_x eq ""} {incr step} {
-      set candidate [nearest_track M5 [expr {$x + $side * (60 + $step * [$layer(M5) getPitch])}]]
-      if {abs($candidate - $x) >= 48 && [column_is_clear $candidate [expr {min($m4_y, $spine)}] \
-          [expr {max($m4_y, $spine)}]]} {
-        set column_x $candidate
-      }
-    }
-    if {$column_x eq ""} {
-      utl::error FLW 943 "No clear M5 track beside the access point at ($x, $y) of net $name."
-    }
+    # Choose the climb: its M3 track, its M4 track and its M5 column
+    lassign [choose_climb $name $x $y $side $spine] m3_x m4_y column_x
     lappend ::trunk_columns [list $column_x [expr {min($m4_y, $spine)}] [expr {max($m4_y, $spine)}]]
     lappend columns $column_x
+    if {$m3_x != $x} {
+      puts [format "Trunk wires: %s climbs at %.3f um, %.3f um from its access point" $name \
+        [expr {$m3_x / double($dbu)}] [expr {($m3_x - $x) / double($dbu)}]]
+    }
 
     # Climb from the access point to the spine
-    # The M2 landing runs 18 nm into the cell for M2's least area.
+    # The M2 landing runs 18 nm into the cell for M2's least area, and on to the M3 track where the access point
+    # stands beside a supply via or another net's climb.
     add_via $encoder $via(VIA12) $x $y
-    add_via $encoder $via(VIA23) $x $y
-    add_segment $encoder $layer(M2) $x $y [expr {$x - $side * 18}] $y
-    add_segment $encoder $layer(M3) $x $y $x $m4_y
-    add_via $encoder $via(VIA34) $x $m4_y
-    add_segment $encoder $layer(M4) $x $m4_y $column_x $m4_y
+    set m2_low [expr {min($x - $side * 18, $m3_x)}]
+    set m2_high [expr {max($x - $side * 18, $m3_x)}]
+    add_segment $encoder $layer(M2) $m2_low $y $m2_high $y
+    add_via $encoder $via(VIA23) $m3_x $y
+    add_segment $encoder $layer(M3) $m3_x $y $m3_x $m4_y
+    add_via $encoder $via(VIA34) $m3_x $m4_y
+    add_segment $encoder $layer(M4) $m3_x $m4_y $column_x $m4_y
     add_via $encoder $via(VIA45) $column_x $m4_y
     add_segment $encoder $layer(M5) $column_x $m4_y $column_x $spine
     add_via $encoder $via(VIA56) $column_x $spine
+    lappend ::trunk_climbs [list $name M2 $m2_low $y $m2_high $y] [list $name M3 $m3_x $y $m3_x $m4_y] \
+      [list $name M4 $m3_x $m4_y $column_x $m4_y]
   }
 
   # Run the spine between the outermost columns
