@@ -244,7 +244,7 @@ The installed ``signoff`` command judged each level as follows.
    :start-after: .. begin [signoff]
    :end-before: .. end [signoff]
 
-These misses stand, each with its figure.
+What stands in ``signoff/pending``, each with its figure:
 
 .. include:: integration_tables.rst
    :start-after: .. begin [misses]

@@ -49,3 +49,27 @@ outputs by 0.108 um (E13's three M3 markers) and the ``w`` branch's output by 0.
 0.028 um in x from a VDD via stack's pad (x = 536.122 um): within the script's 0.04 um, though E13's sign-off run
 did not flag it. The branch ``wew``'s output climbs to an M4 track two tracks above the repeater's input climb, whose own
 track it would have met. No other climb changes.
+
+Experiment E14: the climbs on R12's placement
+---------------------------------------------
+
+E14 ran the committed top flow from its clock-tree stage in E13's build folder (R12's placement around T11's
+database), at the flow's eight threads and low priority beside the clean run's tile, from 22:56 to 00:11 UTC. The
+trunk script drew the climbs as in the test above. Its figures, from the flow's logs:
+
+- ECO stage: setup +37.2 ps and hold +4.5 ps before it (10 ps hold margin), 42 cells added on 84 nets; the final
+  stage reads setup +44.5 ps at SS and hold +8.0 ps at FF (E13: +44.4 and +8.0).
+- Tile clock pins at SS 309.5 to 312.8 ps (west 310.0 to 311.1, east 309.5 to 312.8), at FF 232.5 to 235.5 ps
+  (E13: 309.4 to 312.7 at SS); the top's registers 9.0 ps after the tiles' registers at SS and 8.1 ps at FF.
+- ``signoff run signoff/jablonec_thp.toml --only routing,lvs`` on its final database (four threads, 00:13 to
+  00:22 UTC)::
+
+      PASS  routing      5 of 5 items passed, 334 s
+      PASS  lvs          7 of 7 items passed, 508 s
+
+  E13's run of the same checks failed both (routing 3 of 7, lvs 6 of 7). The detailed router's own count ended
+  at 0 in both E13 and E14: it does not report the fixed trunk's shapes, so only sign-off's routing check shows
+  them.
+
+E14 was not signed off whole, and its flat timing was not run: the clean run below builds the same flow from a
+clean checkout.

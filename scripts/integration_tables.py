@@ -700,8 +700,9 @@ def main():
             ["Level", "Verdict", "Checks passed", "Checks not applicable", "Not run", "Setup WNS at SS (ps)",
              "Hold WNS at FF (ps)"], signoff_rows(reports))
         sections["verdicts"] = list_table(["Part of ``make signoff``", "Verdict"], verdict_rows(build))
-        sections["misses"] = list_table(["Key", "Figure and cause"], pending_rows(ROOT / "signoff" / "pending"),
-                                        widths=[15, 85])
+        misses = pending_rows(ROOT / "signoff" / "pending")
+        sections["misses"] = (list_table(["Key", "Figure and cause"], misses, widths=[15, 85]) if misses else
+                              "No miss stands: ``signoff/pending`` has no row.")
         sections["ir"] = list_table(
             ["Level", "Rail", "Drop (%)", "Drop (mV)", "Limit", "Worst place (um, in the level's frame)",
              "Power and supply of the analysis",
