@@ -7,12 +7,12 @@ JABLONEC-THP is the transmit precoder hard macro of one 16-lane transmitter row,
    :start-after: .. begin [source]
    :end-before: .. end [source]
 
-Run R11 is ``make signoff`` from a clean checkout, and T9 is its tile, which that run rebuilt byte for byte. The tables are written by ``scripts/integration_tables.py`` from that build's reports, and are written again from the build that is released. The block is not signed off yet, because flat timing of this build misses setup by 0.5 ps (see What was run).
+Run R13 is ``make signoff`` from a clean checkout of commit 72c7a49, and T11 is its tile, whose database that run rebuilt byte for byte. Both levels read ``SIGNOFF PASS`` at the release bars, and every project check passed, flat timing included, so this is the released build (release 1.0). The tables are written by ``scripts/integration_tables.py`` from that build's reports (see What was run).
 
 Hand-off views
 --------------
 
-``make handoff`` is planned to write these views into ``build/handoff/`` from the routed databases that ``make signoff`` judged, under the names below. None of them is committed.
+``make handoff`` writes these views into ``build/handoff/`` from the routed databases that ``make signoff`` judged, under the names below, and reads each back (JABLONEC-THP hand-off views). None of them is committed: build them from the release's commit.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ The gated-flop share is counted on the routed netlists. A flop counts as gated w
 What was run
 ------------
 
-Nothing has been run on the hand-off views yet. ``make handoff`` and its own check, which reads every view back (the LEF pins against the routed database, each Liberty in OpenSTA timing a port against its budget, and the GDS top cell and outline), have not been run, so no view has been compared with the figures in these notes. Every figure here comes from the routed databases and from the reports that ``make signoff`` wrote on the same build.
+``make handoff`` ran on R13's build after its ``make signoff`` (27 minutes), and its own check passed all 13 parts: it reads every view back, the LEF pins against the routed database, each Liberty in OpenSTA timing every budgeted port against its budget, the GDS top cell and outline, the parasitics and the netlists with the constraints. The check does not compare the views' figures with these notes. Every figure here comes from the routed databases and from the reports that ``make signoff`` wrote on the same build.
 
 .. include:: integration_tables.rst
    :start-after: .. begin [verdicts]
@@ -252,8 +252,8 @@ What stands in ``signoff/pending``, each with its figure:
 
 The README, section Open items, lists the known weaknesses. These concern you most:
 
-- The window on ``pcs_valid`` into the tiles is narrow and moves with the routing of the clock trunk. Flat timing counts the ``pcs_valid`` budget from the whole block's reference register, and sign-off of the top counts it from the top's own registers, so sign-off passes the paths that flat timing misses.
-- The clock pins of the lane enable registers of lanes 0 and 15 hang on a neighbour's leaf net about 105 um from its buffer, so their slew is a risk of each routing (45.2 ps at TT in R11, against sign-off's 60 ps).
+- Flat timing counts the port budgets from the whole block's reference register, and sign-off of the top counts them from the top's own registers, so the two read different slacks on the same port. In R13 flat timing reads ``pcs_valid`` at +61.8 ps of setup at SS and +22.2 ps of hold at FF, and ``lane_enable`` hold at +12.0 ps at FF, the narrowest input.
+- The clock insertion has 18.4 ps to spare at SS (576.6 ps against 595), and a tile whose tree is rebuilt can move it: T11's tree puts 356 registers up to 30 ps after the rest of its tree (the run record Top around tile T11, section The clock insertion miss).
 - The IR drop at full load has not been computed (see Power).
 - The SRAMs' timing and power rest on their typical-only Liberty, so every figure that involves them is an estimate.
-- The sign-off runs of R11 and T9 came before the outline goals were locked, so neither level's outline goal has been judged by sign-off. ``signoff run --release`` has not been run on either level.
+- The timing models leave out the on-chip variation derate and clock uncertainty, and the shift mode has no model (JABLONEC-THP hand-off views, section Timing models).

@@ -1,12 +1,12 @@
-.. Written by scripts/integration_tables.py from the reports of run R11 (top) and T9 (tile)
-.. (flow of commit 1f8a51a). Do not edit: run the script again on the build.
+.. Written by scripts/integration_tables.py from the reports of run R13 (top) and T11 (tile)
+.. (flow of commit 72c7a49). Do not edit: run the script again on the build.
 
 JABLONEC-THP integration figures
 ================================
 
 .. begin [source]
 
-The figures in these tables come from run R11 (top) and T9 (tile), built from commit 1f8a51a.
+The figures in these tables come from run R13 (top) and T11 (tile), built from commit 72c7a49.
 
 .. end [source]
 
@@ -23,19 +23,19 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
      - Setup WNS at SS (ps)
      - Hold WNS at FF (ps)
    * - ``lane_tile``
-     - ``SIGNOFF PASS``
-     - 27 of 34
-     - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); goals n/a (no [[goal]] has a bound); levels n/a (no macro is a hardened block with a gds and no netlist); macros n/a (the layout holds no macro); rebuilt n/a (no [[rebuilt]] view is listed)
+     - ``SIGNOFF PASS`` at the release bars
+     - 28 of 34
+     - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); levels n/a (no macro is a hardened block with a gds and no netlist); macros n/a (the layout holds no macro); rebuilt n/a (no [[rebuilt]] view is listed)
      - none
-     - 20.1
-     - 11.5
+     - 17.0
+     - 12.6
    * - ``jablonec_thp``
-     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` at the release bars
      - 30 of 34
      - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); rebuilt n/a (no [[rebuilt]] view is listed)
      - none
-     - 35.7
-     - 3.2
+     - 68.8
+     - 8.0
 
 .. end [signoff]
 
@@ -47,32 +47,27 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
    * - Part of ``make signoff``
      - Verdict
    * - ``signoff`` on ``lane_tile``
-     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` at the release bars
    * - ``signoff`` on ``jablonec_thp``
-     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` at the release bars
    * - ``make own-checks-lane_tile``
      - PASS
    * - ``make own-checks-jablonec_thp``
      - PASS
-   * - ``make scan-shift``
+   * - ``make scan-shift-lane_tile``
+     - PASS
+   * - ``make scan-shift-jablonec_thp``
      - PASS
    * - ``make power-report``
      - PASS
    * - ``make flat-timing``
-     - FAIL
+     - PASS
 
 .. end [verdicts]
 
 .. begin [misses]
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Key
-     - Figure and cause
-   * - ``flat_timing``
-     - fails on R11 (make signoff from a clean checkout, flow of commit 1f8a51a) with T9 in functional mode at SS: setup -0.5 ps on 3 endpoints (TNS -0.6 ps), pcs_valid[10] and pcs_valid[11] to u_stage_1 registers of lanes 10 and 11, the input budget counted from the block's mean register arrival of 557.9 ps (R10: 548.3 ps), which the west half's late tile clock pins (345.6 to 349.2 ps at SS against 324.4 to 332.3 in R10) moved later; clk insertion 591.4 ps and skew 91.8 ps at SS pass (limits 595 and 100); hold +2.0 ps at FF, shift mode setup +688.8 ps (SS) and hold +2.0 ps (FF) pass; R9 with T9 passed in both modes (setup +5.9 ps, hold +5.9 ps)
+No miss stands: ``signoff/pending`` has no row.
 
 .. end [misses]
 
@@ -91,39 +86,39 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
      - Verdict
    * - ``lane_tile``
      - VDD
-     - 0.38
-     - 2.66
+     - 0.24
+     - 1.65
      - at most 1%
-     - ``clkbuf_2_2_0_lane_clk`` at (80.082, 39.69)
+     - ``clkbuf_2_0_0_lane_clk`` at (36.234, 39.15)
      - 10.0 mW at 0.7 V
      - PASS
    * - ``lane_tile``
      - VSS
-     - 0.23
-     - 1.59
+     - 0.25
+     - 1.75
      - at most 1%
-     - ``clkbuf_2_2__f_u_coefficients.g_phase[2].g_plain.u_active.gated_clk`` at (79.866, 39.42)
+     - ``clkbuf_2_0_0_lane_clk`` at (36.234, 39.42)
      - 10.0 mW at 0.7 V
      - PASS
    * - ``jablonec_thp``
      - VDD
-     - 1.45
+     - 1.46
      - 10.2
      - at most 2%
      - ``u_loader.u_sram.u_macro`` at (1080.51, 57.12)
-     - 190.0 mW at 0.7 V
+     - 189.0 mW at 0.7 V
      - PASS
    * - ``jablonec_thp``
      - VSS
      - 1.41
-     - 9.86
+     - 9.87
      - at most 2%
      - ``u_loader.u_sram.u_macro`` at (1080.51, 56.736)
-     - 190.0 mW at 0.7 V
+     - 189.0 mW at 0.7 V
      - PASS
    * - both levels added
      - VDD
-     - 1.83
+     - 1.69
      -
      - at most 3%
      -
@@ -131,7 +126,7 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
      - PASS
    * - both levels added
      - VSS
-     - 1.64
+     - 1.66
      -
      - at most 3%
      -
@@ -151,90 +146,90 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
      - FF, func (ps)
      - FF, shift (ps)
    * - lane 0
-     - 545.5 to 591.2
-     - 545.5 to 591.2
-     - 401.9 to 428.0
-     - 401.9 to 428.0
+     - 501.3 to 574.4
+     - 501.3 to 574.4
+     - 360.2 to 401.8
+     - 360.2 to 401.8
    * - lane 1
-     - 545.7 to 591.4
-     - 545.7 to 591.4
-     - 402.0 to 428.2
-     - 402.0 to 428.2
+     - 501.3 to 574.5
+     - 501.3 to 574.5
+     - 360.3 to 401.9
+     - 360.3 to 401.9
    * - lane 2
-     - 542.7 to 588.4
-     - 542.7 to 588.4
-     - 399.3 to 425.4
-     - 399.3 to 425.4
+     - 501.8 to 574.9
+     - 501.8 to 574.9
+     - 360.9 to 402.5
+     - 360.9 to 402.5
    * - lane 3
-     - 542.5 to 588.2
-     - 542.5 to 588.2
-     - 399.1 to 425.2
-     - 399.1 to 425.2
+     - 501.7 to 574.9
+     - 501.7 to 574.9
+     - 360.8 to 402.4
+     - 360.8 to 402.4
    * - lane 4
-     - 543.3 to 589.0
-     - 543.3 to 589.0
-     - 400.1 to 426.2
-     - 400.1 to 426.2
+     - 501.0 to 574.2
+     - 501.0 to 574.2
+     - 360.2 to 401.8
+     - 360.2 to 401.8
    * - lane 5
-     - 543.1 to 588.8
-     - 543.1 to 588.8
-     - 399.8 to 425.9
-     - 399.8 to 425.9
+     - 500.5 to 573.7
+     - 500.5 to 573.7
+     - 359.7 to 401.3
+     - 359.7 to 401.3
    * - lane 6
-     - 541.7 to 587.4
-     - 541.7 to 587.4
-     - 398.5 to 424.6
-     - 398.5 to 424.6
+     - 500.8 to 573.9
+     - 500.8 to 573.9
+     - 360.0 to 401.6
+     - 360.0 to 401.6
    * - lane 7
-     - 541.8 to 587.5
-     - 541.8 to 587.5
-     - 398.7 to 424.8
-     - 398.7 to 424.8
+     - 501.4 to 574.5
+     - 501.4 to 574.5
+     - 360.6 to 402.2
+     - 360.6 to 402.2
    * - lane 8
-     - 517.7 to 563.4
-     - 517.7 to 563.4
-     - 376.3 to 402.5
-     - 376.3 to 402.5
+     - 502.7 to 575.9
+     - 502.7 to 575.9
+     - 361.9 to 403.5
+     - 361.9 to 403.5
    * - lane 9
-     - 517.4 to 563.1
-     - 517.4 to 563.1
-     - 376.1 to 402.2
-     - 376.1 to 402.2
+     - 502.3 to 575.4
+     - 502.3 to 575.4
+     - 361.4 to 403.0
+     - 361.4 to 403.0
    * - lane 10
-     - 515.6 to 561.3
-     - 515.6 to 561.3
-     - 374.1 to 400.2
-     - 374.1 to 400.2
+     - 503.4 to 576.5
+     - 503.4 to 576.5
+     - 362.1 to 403.7
+     - 362.1 to 403.7
    * - lane 11
-     - 515.6 to 561.3
-     - 515.6 to 561.3
-     - 374.0 to 400.1
-     - 374.0 to 400.1
+     - 503.4 to 576.6
+     - 503.4 to 576.6
+     - 362.2 to 403.8
+     - 362.2 to 403.8
    * - lane 12
-     - 523.8 to 569.5
-     - 523.8 to 569.5
-     - 381.5 to 407.6
-     - 381.5 to 407.6
+     - 500.0 to 573.1
+     - 500.0 to 573.1
+     - 359.2 to 400.8
+     - 359.2 to 400.8
    * - lane 13
-     - 524.5 to 570.1
-     - 524.5 to 570.1
-     - 382.1 to 408.2
-     - 382.1 to 408.2
+     - 500.0 to 573.2
+     - 500.0 to 573.2
+     - 359.3 to 400.9
+     - 359.3 to 400.9
    * - lane 14
-     - 527.1 to 572.8
-     - 527.1 to 572.8
-     - 384.6 to 410.7
-     - 384.6 to 410.7
+     - 500.0 to 573.1
+     - 500.0 to 573.1
+     - 359.1 to 400.7
+     - 359.1 to 400.7
    * - lane 15
-     - 526.5 to 572.2
-     - 526.5 to 572.2
-     - 384.1 to 410.2
-     - 384.1 to 410.2
+     - 499.8 to 572.9
+     - 499.8 to 572.9
+     - 358.9 to 400.5
+     - 358.9 to 400.5
    * - top's registers and SRAMs
-     - 499.6 to 559.8
-     - 499.6 to 559.8
-     - 361.8 to 399.6
-     - 361.8 to 399.6
+     - 520.1 to 563.1
+     - 520.1 to 563.1
+     - 376.6 to 406.7
+     - 376.6 to 406.7
 
 .. end [insertion]
 
@@ -254,39 +249,39 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
      - Verdict
    * - func
      - SS
-     - -0.5
-     - 3
-     - 30.0
-     - 499.6 to 591.4
-     - 91.8
-     - 77.7 to 84.3
-     - FAIL
+     - 16.9
+     - 0
+     - 27.1
+     - 499.8 to 576.6
+     - 76.8
+     - 79.0 to 85.0
+     - PASS
    * - func
      - FF
-     - 205.1
+     - 232.3
      - 0
-     - 2.0
-     - 361.8 to 428.2
-     - 66.4
-     - 47.8 to 52.8
+     - 8.0
+     - 358.9 to 406.7
+     - 47.9
+     - 48.7 to 53.0
      - PASS
    * - shift
      - SS
-     - 688.8
+     - 693.1
      - 0
-     - 30.0
-     - 499.6 to 591.4
-     - 91.8
-     - 77.7 to 84.3
+     - 27.1
+     - 499.8 to 576.6
+     - 76.8
+     - 79.0 to 85.0
      - PASS
    * - shift
      - FF
-     - 789.4
+     - 791.8
      - 0
-     - 2.0
-     - 361.8 to 428.2
-     - 66.4
-     - 47.8 to 52.8
+     - 8.0
+     - 358.9 to 406.7
+     - 47.9
+     - 48.7 to 53.0
      - PASS
 
 .. end [flat]
@@ -306,38 +301,38 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
      - SS
      - ``clk``
      - setup (late arrival)
-     - 557.9
-     - 503.9
+     - 534.0
+     - 504.6
    * - func
      - FF
      - ``clk``
      - hold (early arrival)
-     - 348.1
-     - 361.2
+     - 327.2
+     - 360.9
    * - func
      - SS
      - ``ring_clk``
      - setup (late arrival)
-     - 81.1
-     - 75.1
+     - 82.1
+     - 75.9
    * - shift
      - SS
      - ``clk``
      - setup (late arrival)
-     - 557.9
-     - 503.9
+     - 534.0
+     - 504.6
    * - shift
      - FF
      - ``clk``
      - hold (early arrival)
-     - 348.1
-     - 361.2
+     - 327.2
+     - 360.9
    * - shift
      - SS
      - ``ring_clk``
      - setup (late arrival)
-     - 81.1
-     - 75.1
+     - 82.1
+     - 75.9
 
 .. end [reference]
 
@@ -355,30 +350,30 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
      - Verdict
    * - func
      - SS
-     - 15968
-     - 515.1
-     - -40.1
+     - 15728
+     - 488.8
+     - +42.9
      - lane 11
      - PASS
    * - func
      - FF
-     - 15968
-     - 370.9
-     - -26.1
+     - 15728
+     - 345.9
+     - +26.5
      - lane 11
      - PASS
    * - shift
      - SS
-     - 15968
-     - 515.1
-     - -40.1
+     - 15728
+     - 488.8
+     - +42.9
      - lane 11
      - PASS
    * - shift
      - FF
-     - 15968
-     - 370.9
-     - -26.1
+     - 15728
+     - 345.9
+     - +26.5
      - lane 11
      - PASS
 
@@ -400,34 +395,34 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
      - Leakage (mW)
      - SRAMs, apart (mW)
    * - full load (16 lanes)
-     - 377.7
+     - 375.7
      - 100.0%
      -
-     - 360.2
-     - 22.29 to 22.79
-     - 17.5
-     - 53.1
-     - 1.25
+     - 359.7
+     - 22.26 to 22.74
+     - 16.0
+     - 53.6
+     - 1.26
      - 9.3
    * - eight lanes
-     - 198.3
-     - 52.5%
+     - 196.9
+     - 52.4%
      - at most 60%
-     - 185.6
-     - 0.70 to 22.77
-     - 12.6
-     - 28.4
-     - 1.45
+     - 185.8
+     - 0.75 to 22.72
+     - 11.1
+     - 28.7
+     - 1.46
      - 9.3
    * - idle
-     - 19.2
-     - 5.1%
+     - 18.5
+     - 4.9%
      - at most 15%
-     - 11.2
-     - 0.70 to 0.70
-     - 7.9
+     - 12.1
+     - 0.75 to 0.75
+     - 6.4
      - 3.7
-     - 1.64
+     - 1.66
      - 9.3
 
 .. end [power]
@@ -444,15 +439,15 @@ The figures in these tables come from run R11 (top) and T9 (tile), built from co
    * - full load (16 lanes)
      - 8393.485 to 10199.485
      - 2000
-     - 1925730 of 1925730
+     - 1886804 of 1886804
    * - eight lanes
      - 10208.515 to 12014.515
      - 2000
-     - 1925730 of 1925730
+     - 1886804 of 1886804
    * - idle
      - 12023.545 to 13829.545
      - 2000
-     - 1925730 of 1925730
+     - 1886804 of 1886804
 
 .. end [windows]
 

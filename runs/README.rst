@@ -337,6 +337,29 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - die 2196.1 x 84.0
      - Top around tile T11, section Experiment E13
 
+   * - E14
+     - E13's trunk cells with the climbs drawn clear of the supply vias and of each other (commit 72c7a49's flow), on R12's placement in E13's build, from the clock tree
+     - GDS; sign-off's routing and lvs pass (E13 failed both); tile clock pins at SS 309.5 to 312.8 ps; flat clk insertion 576.6 ps at SS; its databases are R13's byte for byte
+     - +44.5 (flow); +16.9 (flat)
+     - 0
+     - +8.0 (flow); +8.0 (flat)
+     - 0
+     - 0
+     - 4,274
+     - die 2196.1 x 84.0
+     - Clean run R13, section Experiment E14: the climbs on R12's placement
+   * - R13
+     - ``make signoff`` from a clean clone of main under ``/work`` (commit 72c7a49; started at 653c03f and fast-forwarded when the tile's final stage ended), tile T11 rebuilt byte for byte
+     - GDS, ``SIGNOFF PASS`` at the release bars at both levels (top 30 checks, tile 28), own checks, scan shift, power and flat timing pass (clk insertion 576.6 ps at SS); 4 h 55 min
+     - +68.8 (sign-off); +44.5 (flow); +16.9 (flat)
+     - 0
+     - +8.0 (sign-off); +8.0 (flow); +8.0 (flat)
+     - 0
+     - 0
+     - 4,274
+     - die 2196.1 x 84.0
+     - Clean run R13, sections The clean run and R13's checks
+
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
 
 The time of ``make signoff`` stage by stage, and the order in which it now runs its parts side by side, are in the record Time of make signoff: run R11 and the order that follows it.
@@ -344,13 +367,11 @@ The time of ``make signoff`` stage by stage, and the order in which it now runs 
 Runs of record
 --------------
 
-The tile of record is T11 (the run record Lane tile with pcs_valid out of the target select). Run R12's ``make signoff`` in T11's build ran its sign-off again (``SIGNOFF PASS lane_tile``, 26 checks, figures unchanged), and a release run of it read ``SIGNOFF PASS`` with 27 checks (the run record Top around tile T11, section R12's checks).
+The block's run of record is R13: ``make signoff`` from a clean clone of main (commit 72c7a49) started and finished in one session, 4 hours 55 minutes, ending in ``SIGNOFF PASS`` at the release bars at both levels and PASS on every project check, flat timing included (the run record Clean run R13). Its tile is T11's database byte for byte (the run record Lane tile with pcs_valid out of the target select), and its top is E14's. ``runs/signoff.csv`` keeps T11's and R12's rows, against which R13's sign-off runs compared their figures and passed.
 
-The top of record is R12, built around T11 with the flow of commit a1049ff from the tile's views on, in T11's build folder and not from a clean checkout. It reads ``SIGNOFF PASS jablonec_thp`` (28 checks, setup +64.8 ps, hold +8.3 ps), and its figures are in ``runs/signoff.csv``. Flat timing of R12 passes setup (+16.9 ps at SS) and hold (+6.6 ps at FF) but reads clk insertion at 600.7 ps at SS against 595 ps: T11's tree puts a group of 356 registers 30 ps after the rest of its tree, and the trunk takes about 334 ps against its plan's 300 (the run record Top around tile T11, section The clock insertion miss). Experiment E13 gives the trunk smaller buffers.
+R12 (the run record Top around tile T11) was the top before it: ``SIGNOFF PASS`` but flat clk insertion at 600.7 ps at SS against 595 ps, which the trunk's smaller buffers of E13, with the climbs that E14 drew, took to 576.6 ps.
 
-The clean run of commit 1f8a51a (R11 with T9, 9 hours 9 minutes over two sessions) is the last that ran ``make signoff`` end to end from a clean checkout.
-
-Earlier tops, for comparison with R11 and R12:
+Earlier tops, for comparison with R11, R12 and R13:
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +411,13 @@ Earlier tops, for comparison with R11 and R12:
      - 25.1 (``u_crossing.crossing_core.cmd_wdata[59]``)
      - 18.1 ps after
      - ``SIGNOFF PASS``, 28 checks, setup +64.8 ps, hold +8.3 ps
+   * - R13 (commit 72c7a49, tile T11)
+     - +16.9, +8.0
+     - 576.6 (skew 76.8)
+     - 570.5
+     - 25.4 (``u_crossing.crossing_core.cmd_wdata[59]``)
+     - 9.0 ps after
+     - ``SIGNOFF PASS`` at the release bars, 30 checks, setup +68.8 ps, hold +8.0 ps
 
 R9 is the last top that passed flat timing as well. Neither R9 nor R10 can be rebuilt exactly, because their lane control registers' cells were stacked in the order of their memory addresses until commit 9945e47 (the run record Top routed to GDS, section Placement that followed memory addresses). Experiments E9 and E10 gave the far lane enable registers a clock buffer of their own and were not adopted. Experiment E11 put a sibling of the leaf buffer at each such register and took the worst register clock pin to 28.7 ps at TT on R11's placement, with sign-off's timing group passing. It is not in the flow yet.
 

@@ -73,3 +73,86 @@ trunk script drew the climbs as in the test above. Its figures, from the flow's 
 
 E14 was not signed off whole, and its flat timing was not run: the clean run below builds the same flow from a
 clean checkout.
+
+The clean run
+-------------
+
+``make signoff`` was started at 22:39:19 UTC in ``/work/clean_v1``, a fresh clone of main at commit 653c03f under
+``/work`` (so that sign-off compares the lock), with ``build`` a link to an empty folder under ``/var/cache``. Its
+tile stages read none of the files that the trunk change touched (their stamps hash the tile's flow files, RTL
+and constraints alone). When the tile's final stage ended (00:25:26), a script stopped ``make`` within five
+seconds, fast-forwarded the clone to commit 72c7a49 (the trunk change above, with ``signoff/pending`` emptied)
+and started ``make signoff`` again at 00:25:31. That second start found every tile stage up to date and went on
+with the top's views; it was needed because ``make`` reads ``signoff/pending`` once, when it starts, to choose the
+release bars. The parts of the first start that had begun in those five seconds (the tile's sign-off run and own
+checks, the top's views) ran again from their start. No other process ran in that checkout.
+
+The run ended at 03:33:53 UTC: 4 hours 55 minutes from the first start. ``runs/r13_stage_times.rst``
+(``scripts/stage_times.py``) gives the stages; in short:
+
+- tile, synthesis to GDS: 22:39 to 00:25, 106 minutes (detailed route and fill 53, ECO stage 31);
+- the top's views and flow: 00:25 to 02:02, 97 minutes; beside it the tile's sign-off run (56 minutes), own checks
+  and scan shift;
+- the top's checks: 02:02 to 03:33, 91 minutes; the top's sign-off run 70 minutes, the power report 39, own
+  checks 6, scan shift 7, flat timing 78 (its four sessions 19 to 21 minutes each on three threads).
+
+The machine also ran, at low priority, experiment E14 and its flat timing (22:56 to 01:10), the routing and lvs
+check above, a release run of E14 that was stopped after 35 minutes when the clean top's database was known to be
+E14's, and from 02:46 ``make handoff`` on the clean build.
+
+The tile's databases are T11's byte for byte (``final.odb``, ``5_2_route.odb``, ``5_4_eco.odb``); its GDS differs
+only in the file's date. The top's databases are E14's byte for byte (``3_place.odb`` to ``final.odb``), so R13 is
+E14 built from a clean checkout.
+
+Summary (``build/signoff/summary.txt``)::
+
+    SIGNOFF PASS signoff lane_tile at the release bars
+    SIGNOFF PASS signoff jablonec_thp at the release bars
+    PASS own-checks-lane_tile
+    PASS own-checks-jablonec_thp
+    PASS scan-shift-lane_tile
+    PASS scan-shift-jablonec_thp
+    PASS power-report
+    PASS flat-timing
+
+R13's checks
+------------
+
+``runs/r13_signoff_excerpt.txt`` and ``runs/r13_tile_signoff_excerpt.txt`` (``scripts/signoff_excerpt.py``) hold
+both levels' sign-off reports in short, and ``runs/r13_flat_excerpt.txt`` flat timing's session lines.
+
+- Top: ``SIGNOFF PASS jablonec_thp`` at the release bars, 30 checks, lock compared, record compared with R12's
+  rows of ``runs/signoff.csv`` (25 of 25 within their tolerance, so the rows stay). Setup +68.8 ps at SS
+  (``lane_enable[0]`` into ``lane_active[0]``), hold +8.0 ps at FF, register clock-pin slew 25.4 ps at TT, port
+  registers within 16.6 ps of their mean at SS, IR drop 1.46% (VDD) and 1.41% (VSS), cell area 2422.4 um2, wire
+  247,300 um, 188.9 mW, coverage 100% and 100%, mutants 29 of 30 and 17 of 20 (survivors 14, 101, 104, 108),
+  drc on 396 of 1980 windows.
+- Tile: ``SIGNOFF PASS lane_tile`` at the release bars, 28 checks, lock and record compared; setup +17.0 ps,
+  hold +12.6 ps, 9.99 mW, IR drop 0.24% and 0.25%; at the release bars the tile-level bench does not count, and
+  mutants read 27 of 30 and 18 of 20 by the block's bench alone (survivors 8, 9, 20, 90, 105).
+- Flat timing, both modes at both corners: setup +16.9 ps at SS, hold +8.0 ps at FF (``lane_active[4]`` into
+  ``lane_mask[15]``), clk insertion 576.6 ps at SS (limit 595) and 406.7 ps at FF, skew 76.8 and 47.9 ps; shift
+  mode setup +693.1 ps. ``pcs_valid`` reads +61.8 ps of setup at SS and +22.2 ps of hold at FF, ``pcs_data``
+  +192.0 and +19.4, ``lane_enable`` +75.5 and +12.0.
+- Own checks: port registers of all tiles within 42.9 ps of their mean at SS (limit 45); the project's clock tree
+  report reads 570.5 ps of insertion at SS; SLVT 1.6% of the block's 576,428 cells; 98.1% of 48,396 flops
+  gated.
+- Power report: 375.7 mW at full load, 196.9 with eight lanes (52.4%), 18.5 at idle (4.9%), SRAMs apart 9.3 mW.
+- Scan shift through all chains of both netlists.
+
+This closes the insertion miss of R12 (600.7 ps): the trunk's smaller buffers take 22 to 24 ps off every tile
+clock pin (309.5 to 312.8 ps at SS against 331.9 to 335.6), and the tile's tree is unchanged.
+
+Hand-off
+--------
+
+``make handoff`` on R13's build (two threads, 02:46 to 03:13 UTC) wrote all 16 views and its check passed all
+13 parts (``build/handoff/check/summary.txt``). The integration tables were written again from this build
+(``python3 scripts/integration_tables.py --build BUILD --run "R13 (top) and T11 (tile)" --commit 72c7a49``); the
+script needed three changes to read it: verdict lines that end "at the release bars", an empty pending list, and
+a port-register spread with a plus sign, each of which it had refused as an unparsed line.
+
+.. image:: jablonec_thp_routed_r13.png
+   :width: 100%
+
+The picture is R13's routed top, from its final stage.

@@ -373,3 +373,16 @@ route 50 to 95 + ECO 30 to 48 + Vt and final 8, that is 120 to 183 minutes; the 
 about 75; in all 5 hours 7 minutes to 6 hours 10 minutes, depending on the tile's detailed route on an idle
 machine, which has not been measured at 14 threads. ``scripts/stage_times.py`` writes the stage table of the next
 clean run from its build folder.
+
+Measured: clean run R13
+-----------------------
+
+Run R13 is the first clean ``make signoff`` of the order above that ran to its end in one session: 22:39 to 03:33
+UTC, 4 hours 55 minutes (294 minutes by ``scripts/stage_times.py``, whose table is ``runs/r13_stage_times.rst``).
+Its tile took 106 minutes (detailed route and fill 53 at 14 threads, ECO stage 31 with every net routed again),
+the top's views and flow 97, and the top's checks 91, against the projection's 120 to 183, 112 and 75. The
+checks took longer than projected because flat timing's four sessions took 19 to 21 minutes each beside the
+top's sign-off run and ``make handoff`` (78 minutes for the part), and the top's sign-off run (70 minutes) ended
+before it. The make was stopped and started again once, five seconds after the tile's final stage, to read the
+emptied ``signoff/pending`` (the run record Clean run R13, section The clean run); the machine also ran that
+record's experiment and checks at low priority.

@@ -512,7 +512,7 @@ def port_spread_rows(build):
         for corner in CORNERS:
             path = build / "own_checks" / "jablonec_thp" / f"clock_{mode}_{corner}.txt"
             match = search(r"^(PASS|FAIL) port-register spread: (\d+) registers of 16 tiles, mean (-?[\d.]+) ps, "
-                           r"farthest (-?[\d.]+) ps at lane (\d+)", read_text(path), path, "port-register spread")
+                           r"farthest ([-+]?[\d.]+) ps at lane (\d+)", read_text(path), path, "port-register spread")
             rows.append([mode, CORNERS[corner], match.group(2), match.group(3), match.group(4),
                          f"lane {match.group(5)}", match.group(1)])
     return rows
@@ -638,7 +638,8 @@ def signoff_rows(reports):
         for name in ("setup_slack_ns", "hold_slack_ns"):
             if name not in figures:
                 raise Unreadable(f"the {level} sign-off report has no {name}")
-        rows.append([f"``{level}``", f"``SIGNOFF {report['verdict']}``", f"{len(passed)} of {len(checks)}",
+        bars = " at the release bars" if report.get("release") else ""
+        rows.append([f"``{level}``", f"``SIGNOFF {report['verdict']}``{bars}", f"{len(passed)} of {len(checks)}",
                      "; ".join(other) or "none", ", ".join(report["not_run"]) or "none",
                      ps(figures["setup_slack_ns"] * 1000), ps(figures["hold_slack_ns"] * 1000)])
     return rows
@@ -650,19 +651,24 @@ def verdict_rows(build):
     for line in read_text(path).splitlines():
         if not line.strip():
             continue
-        match = re.match(r"^(SIGNOFF \w+ signoff (\S+)|(PASS|FAIL) (\S+)(?: \((\S+)\))?)$", line.strip())
+        match = re.match(r"^(SIGNOFF \w+ signoff (\S+)( at the release bars)?|(PASS|FAIL) (\S+)(?: \((\S+)\))?)$",
+                         line.strip())
         if not match:
             raise Unreadable(f"{path}: line not understood: {line}")
         if match.group(2):
-            rows.append([f"``signoff`` on ``{match.group(2)}``", f"``{line.split(' signoff ')[0]}``"])
+            rows.append([f"``signoff`` on ``{match.group(2)}``",
+                         f"``{line.split(' signoff ')[0]}``" + (" at the release bars" if match.group(3) else "")])
         else:
-            rows.append([f"``make {match.group(4)}``", match.group(3)])
+            rows.append([f"``make {match.group(5)}``", match.group(4)])
     return rows
 
 
 def pending_rows(path):
+    """Return the rows of the pending list, which may be empty but must exist."""
+    if not path.is_file():
+        raise Unreadable(f"{path} does not exist")
     rows = []
-    for line in read_text(path).splitlines():
+    for line in path.read_text(errors="replace").splitlines():
         if not line.strip() or line.startswith("#"):
             continue
         match = re.match(r"^(\S+)\s+(\S.*)$", line)
