@@ -110,7 +110,7 @@ A block on ``pcs_data`` in cycle n has its codes on ``dac_code`` in cycle n + 7 
 Lane enable
 ~~~~~~~~~~~
 
-Lane l is active in cycle n when ``lane_enable[l]`` was high in cycle n-2 and bit l of ``LANE_MASK`` was 1 in cycle n-2 (``clk`` cycles). The block on ``pcs_data`` in cycle n is accepted when the lane is active in cycle n and ``pcs_valid`` is high. A block that is not accepted is a bubble.
+Lane l is active in cycle n when ``lane_enable[l]`` was high in cycle n-2 and bit l of ``LANE_MASK`` was 1 in cycle n-2 (``clk`` cycles). The block on ``pcs_data`` in cycle n is accepted when the lane is active in cycle n and ``pcs_valid`` is high. A block that is not accepted is a bubble. A core reset keeps every lane inactive from cycle f+4 to cycle r+5, where ``rst_n`` falls in cycle f and rises in cycle r.
 
 When a lane goes inactive in cycle d (active in d-1), every block not yet on ``dac_code`` is dropped, ``dac_code`` is 32 for every symbol from cycle d+1 on, and the lane holds no further state change until it is active again. The codes on ``dac_code`` in cycle d are those of the block accepted in cycle d-7, as usual.
 
@@ -127,7 +127,7 @@ While a lane is inactive its tile still acts on configuration messages: shadow w
 
 A core reset clears the active set to all zeros (``t = 0``, every ``c = 0``), so a lane sends codes of 32 until a commit takes effect. It also drops a pending apply.
 
-The apply of a commit reaches every tile between 12 and 60 ``clk`` cycles after the core side of the crossing takes the commit write, and the core side takes it at most 4 ``ring_clk`` cycles after the last beat of the commit frame on ``ring_in``. A testbench that cannot resolve this to a cycle must accept exactly one switch block in that window per commit, and must check every code against the model for it.
+The apply of a commit reaches every tile between 12 and 60 ``clk`` cycles after the core side of the crossing takes the commit write, and the core side takes it at most 4 ``ring_clk`` cycles after the last beat of the commit frame on ``ring_in``. A commit that waits behind a running commit is taken when the loader is idle, at most 16 ``ring_clk`` cycles after its header's arrival. A testbench that cannot resolve this to a cycle must accept exactly one switch block in that window per commit, and must check every code against the model for it.
 
 Coefficient word
 ~~~~~~~~~~~~~~~~
@@ -177,7 +177,7 @@ A block forwards a beat only when it belongs to a frame whose header it saw out 
 Status of a taken frame
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The status depends on the header and the address beat only, and is decided as the header leaves. A write or read request whose frame ends right after its header has no address beat, and its status is not defined: the node decodes whatever the ring carries in the next cycle as the address. Nothing is carried out for such a request, and if it comes back accepted, the next read return gives error.
+The status depends on the header and the address beat only, and is decided as the header leaves. A write or read request whose frame ends right after its header has no address beat, and its status is not defined: the node decodes whatever the ring carries in the next cycle as the address. Nothing is carried out for such a request, and if a read request comes back accepted, the next read return gives error.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +212,8 @@ The status depends on the header and the address beat only, and is decided as th
    * - reserved operation
      -
      - error
+
+The core domain's reset is judged as the header arrives. A header that arrives up to one ``ring_clk`` cycle after the core domain enters reset can still be accepted, and its access is then abandoned (see Write lost).
 
 The data words of a read return are replaced only when the status is ready. A read return may be repeated and gives the same answer until the next read request is accepted. The address beat of a read return is not read.
 
@@ -261,12 +263,12 @@ Addresses are the whole 32-bit address beat. Data is 64 bits (data word 1 the up
      - ``LANE_MASK``
      - RW
      - core
-     - ``[15:0]`` lane mask, reset ``0xFFFF``
+     - ``[15:0]`` lane mask, reset ``0xFFFF``. A write changes ``LANE_MASK`` at most 4 ``ring_clk`` cycles after its last beat.
    * - ``0x102``
      - ``CAPTURE``
      - RW
      - core
-     - write ``[3:0]`` lane and ``[6:4]`` window to arm a capture; read gives lane, window and ``[31]`` running
+     - write ``[3:0]`` lane and ``[6:4]`` window to arm a capture; read gives lane, window and ``[31]`` running, reset 0
    * - ``0x103``
      - ``STATUS``
      - R
@@ -317,7 +319,7 @@ Order on shared resources
 Capture buffer
 --------------
 
-A write to ``CAPTURE`` selects lane l and window w. The window holds symbols ``16w`` to ``16w+15``. Exactly 32 ``clk`` cycles after the core takes the write, the buffer starts writing one entry per cycle, 256 entries, and then stops. Entry e holds, for one cycle c(e) = c(0) + e, the 16 symbols of the lane's block on ``pcs_data`` in cycle c and the 16 codes that left on ``dac_code`` in cycle c + 7. Entry 0 therefore already pairs the selected lane's symbols with their own codes. For a cycle in which the lane accepted no block, the codes are 32 and the symbols are not specified. Windows 6 and 7 capture zeros.
+A write to ``CAPTURE`` selects lane l and window w. The window holds symbols ``16w`` to ``16w+15``. Exactly 32 ``clk`` cycles after the core takes the write, the buffer starts writing one entry per cycle, 256 entries, and then stops. Entry e holds, for one cycle c(e) = c(0) + e, the 16 symbols of the lane's block on ``pcs_data`` in cycle c and the 16 codes that left on ``dac_code`` in cycle c + 7. c(0) depends on the selected lane's place on the chain and is otherwise not specified. Entry 0 therefore already pairs the selected lane's symbols with their own codes. For a cycle in which the lane accepted no block, the codes are 32 and the symbols are not specified. Windows 6 and 7 capture zeros, codes included, in every cycle.
 
 .. list-table:: Capture entry half h (64 bits)
    :header-rows: 1
@@ -328,6 +330,8 @@ A write to ``CAPTURE`` selects lane l and window w. The window holds symbols ``1
      - symbol ``16w + 8h + j``
    * - ``[16 + 6j + 5 : 16 + 6j]``, j = 0 .. 7
      - its code
+
+A capture runs from its arm until its last entry is written. Throughout that time ``CAPTURE[31]`` and ``STATUS[17]`` are set and ``CAPTURE_DATA`` reads are refused.
 
 Clocks and resets
 -----------------
@@ -342,12 +346,14 @@ Clocks and resets
      - Effect of this reset alone
    * - ``rst_n``
      - 3 ``ring_clk`` periods (24 ns, 27 ``clk`` cycles), both clocks running
-     - Every lane's pipeline, enable and coefficient registers, the loader, capture, ``LANE_MASK`` and the core side of the crossing reset. ``dac_code`` is 32 everywhere from 6 ``clk`` cycles after the pin falls until the first accepted block comes out. ``pcs_*`` is ignored. The ring stays live: frames pass, core registers answer error, and an access that the core had not taken is abandoned.
+     - Every lane's pipeline, enable and coefficient registers, the loader, capture, ``LANE_MASK`` and the core side of the crossing reset. ``dac_code`` is 32 everywhere from 6 ``clk`` cycles after the pin falls until the first accepted block comes out. Before that, each lane sends either its usual codes or 32. ``pcs_*`` is ignored. The ring stays live: frames pass, core registers answer error, and an access that the core had not taken is abandoned.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` periods (32 ns)
      - The ring side resets: nothing is forwarded, frames inside the block are dropped, the crossing drops its request, the read result and write lost clear. The core domain keeps running: lanes, coefficients and capture are not disturbed.
 
-No port accepts a transfer while the logic behind it is in reset: ``pcs_*`` while the core domain is in reset, ``ring_in_*`` while the ring side is in reset. Beats that arrive after the cycle in which ``ring_rst_n`` falls are not forwarded, and ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after the fall. The ring side leaves reset at the fourth ``ring_clk`` edge that samples ``ring_rst_n`` high. A header that arrives in the cycle after that edge is answered error for core registers, and later headers see the core's real state. The core domain is in reset from the third ``clk`` edge after ``rst_n`` falls to the fourth ``clk`` edge that samples it high.
+No port accepts a transfer while the logic behind it is in reset: ``pcs_*`` while the core domain is in reset, ``ring_in_*`` while the ring side is in reset. Beats that arrive after the cycle in which ``ring_rst_n`` falls are not forwarded, and ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after the fall. A frame whose last beat arrives in the cycle after the fall can still be carried out once, although that beat is not forwarded. The ring side leaves reset at the fourth ``ring_clk`` edge that samples ``ring_rst_n`` high. A header that arrives in the cycle after that edge is answered error for core registers, and later headers see the core's real state. The core domain is in reset from the third ``clk`` edge after ``rst_n`` falls to the fourth ``clk`` edge that samples it high.
+
+No register shows that a core reset happened. The system that drives ``rst_n`` tells the controller, which then commits every lane again.
 
 Scan
 ----
