@@ -105,5 +105,5 @@ Before design work the plan was reviewed from the requirements and the plan alon
    * - DR-19
      - serious
      - A write that was reported accepted could be lost in a core reset before the core took it, and nothing reported the loss.
-     - A sticky write-lost flag in the ring domain sets header bit 23 of every frame that the block takes afterwards, until it is cleared through ``RING_FLAGS`` or by a ring reset.
-     - ``+test=resets``
+     - A sticky write-lost flag in the ring domain sets header bit 23 of every frame that the block takes afterwards, until a write of 1 to ``RING_FLAGS`` clears it. A ring reset sets the flag, because the ring side then forgets the accesses in flight. A write to ``RING_FLAGS`` comes back busy while the crossing's request for an earlier core access is up, so that a clear never erases a loss that no frame has shown.
+     - ``+test=resets``, with the checks ``check DR-19 clear after a write`` and ``check DR-19 ring reset after a loss``, and ``+test=reset_sweep``

@@ -164,7 +164,7 @@ A frame is four beats in consecutive ``ring_clk`` cycles with ``ring_in_valid`` 
    * - ``[27:24]``
      - status, written by the taking block: 0 none, 1 accepted, 2 busy, 3 error, 4 ready, 5 retry
    * - ``[23]``
-     - write lost: the taking block sets it to its ``RING_FLAGS.write_lost``
+     - write lost: the taking block sets it to its ``RING_FLAGS.write_lost`` as the header leaves
    * - ``[22:5]``
      - reserved, forwarded unchanged
    * - ``[4:0]``
@@ -193,6 +193,9 @@ The status depends on the header and the address beat only, and is decided as th
      - error
    * - write, read request
      - core register while the crossing holds an earlier access
+     - busy
+   * - write
+     - ``RING_FLAGS`` while the crossing's request for an earlier core access is up (see Write lost)
      - busy
    * - write, read request
      - otherwise
@@ -224,12 +227,16 @@ Ring-domain register accesses (``RING_FLAGS``) never use the crossing: a write t
 Spacing
 ~~~~~~~
 
-One access to a core register occupies the crossing for at most 14 ``ring_clk`` cycles from its header's arrival, and a commit that waits behind a running commit for at most 16. Accesses to one block whose headers are at least 16 ``ring_clk`` cycles apart (four frames) never come back busy. Frames to other blocks may fill the gap. A read return sent 16 or more cycles after its read request never comes back busy.
+One access to a core register occupies the crossing for at most 14 ``ring_clk`` cycles from its header's arrival, and a commit that waits behind a running commit for at most 16. Accesses to one block whose headers are at least 16 ``ring_clk`` cycles apart (four frames) never come back busy. The exception is a write to ``RING_FLAGS`` behind an access that a core reset cuts, which stays busy until the ring side sees the reset (see Write lost). Frames to other blocks may fill the gap. A read return sent 16 or more cycles after its read request never comes back busy.
 
 Write lost
 ~~~~~~~~~~
 
-A write to a core register is reported accepted when its header leaves, before the core has carried it out. If a core reset starts before the core took the write, the write is abandoned and ``RING_FLAGS.write_lost`` is set. It is also set when the core took the write but its reset came before the acknowledge reached the ring side; such a write was carried out once. While it is set, every frame taken by the block has header bit 23 set. The controller clears it by writing 1 to ``RING_FLAGS`` bit 0. A ring reset clears it.
+A write to a core register is reported accepted when its header leaves, before the core has carried it out. If a core reset starts before the core took the write, the write is abandoned and ``RING_FLAGS.write_lost`` is set. It is also set when the core took the write but its reset came before the acknowledge reached the ring side; such a write was carried out once. A ring reset sets it as well, because the ring side then forgets every access in flight and every loss that no frame has shown yet. After every ring reset, power-up included, ``RING_FLAGS`` therefore reads 1. While the flag is set, every frame taken by the block has header bit 23 set. The controller clears it by writing 1 to ``RING_FLAGS`` bit 0.
+
+A write to ``RING_FLAGS`` comes back busy while the crossing's request for an earlier core access is up. The request is up from the ``ring_clk`` cycle after that access's last data beat arrives until the core domain's acknowledge reaches the ring side, or until the ring side sees the core domain in reset and abandons the access. Until then the outcome of that access is not known, and a core reset could still set write lost after the clear's header has left, so the clear would erase a loss that no frame showed.
+
+An accepted ``RING_FLAGS`` write whose header bit 23 is clear shows that every write accepted in a whole frame since the previous clear was carried out. When a taken frame shows bit 23, the clear's own header included, the controller repeats every write sent since its last ``RING_FLAGS`` write that came back accepted with bit 23 clear, and then writes 1 to ``RING_FLAGS`` again. Staged writes and commits can be repeated without harm.
 
 Register map
 ------------
@@ -310,11 +317,11 @@ Order on shared resources
    * - disable and apply
      - See Coefficient apply: the apply is never lost, and the lane never mixes sets.
    * - core reset and a ring access in flight
-     - If the core took the access before its reset, it was carried out once. Otherwise it is abandoned: a write sets write lost, a read's read return gives error. It is never carried out after the reset. Write lost means that the write may not have been carried out: a write that the core took just before its reset can also set it, because the reset clears the acknowledge before the ring side sees it. Staged writes and commits can be repeated without harm, so the controller repeats every write sent since it last cleared write lost. A commit cut by a core reset can leave ``COEF_ACTIVE`` of its lane with a mix of old and new words, and the lane itself restarts from the all-zero set, so the controller repeats the commit.
+     - If the core took the access before its reset, it was carried out once. Otherwise it is abandoned: a write sets write lost, a read's read return gives error. It is never carried out after the reset. Write lost means that the write may not have been carried out: a write that the core took just before its reset can also set it, because the reset clears the acknowledge before the ring side sees it. Write lost gives the writes that the controller then repeats. A commit cut by a core reset can leave ``COEF_ACTIVE`` of its lane with a mix of old and new words, and the lane itself restarts from the all-zero set, so the controller repeats the commit.
    * - read request to ``RING_FLAGS`` while a core read is being fetched
      - The ``RING_FLAGS`` read becomes the last accepted read request, and the core read's result is discarded.
    * - ring reset and a ring access in flight
-     - The access was carried out once if the core had taken it, else never. The ring side forgets it: a read return gives error.
+     - The access was carried out once if the core had taken it, else never. The ring side forgets it and sets write lost, and a read return gives error.
 
 Capture buffer
 --------------
@@ -349,7 +356,7 @@ Clocks and resets
      - Every lane's pipeline, enable and coefficient registers, the loader, capture, ``LANE_MASK`` and the core side of the crossing reset. ``dac_code`` is 32 everywhere from 6 ``clk`` cycles after the pin falls until the first accepted block comes out. Before that, each lane sends either its usual codes or 32. ``pcs_*`` is ignored. The ring stays live: frames pass, core registers answer error, and an access that the core had not taken is abandoned.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` periods (32 ns)
-     - The ring side resets: nothing is forwarded, frames inside the block are dropped, the crossing drops its request, the read result and write lost clear. The core domain keeps running: lanes, coefficients and capture are not disturbed.
+     - The ring side resets: nothing is forwarded, frames inside the block are dropped, the crossing drops its request, the read result clears and write lost is set. The core domain keeps running: lanes, coefficients and capture are not disturbed.
 
 No port accepts a transfer while the logic behind it is in reset: ``pcs_*`` while the core domain is in reset, ``ring_in_*`` while the ring side is in reset. Beats that arrive after the cycle in which ``ring_rst_n`` falls are not forwarded, and ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after the fall. A frame whose last beat arrives in the cycle after the fall can still be carried out once, although that beat is not forwarded. The ring side leaves reset at the fourth ``ring_clk`` edge that samples ``ring_rst_n`` high. A header that arrives in the cycle after that edge is answered error for core registers, and later headers see the core's real state. The core domain is in reset from the third ``clk`` edge after ``rst_n`` falls to the fourth ``clk`` edge that samples it high.
 

@@ -56,6 +56,7 @@ module ring_node
   logic        crossing_busy;
   logic        access_core;
   logic        access_flags;
+  logic        flags_write_busy;
   logic        access_accepted;
   logic        access_busy;
   logic        header_accepted;
@@ -161,8 +162,13 @@ module ring_node
   assign crossing_busy = request | acknowledge_sync;
   assign access_core = (is_write & core_write_decoded) | (is_read & core_read_decoded);
   assign access_flags = (is_write | is_read) & select_ring_flags;
-  assign access_accepted = access_flags | (access_core & ~core_in_reset_sync & ~crossing_busy);
-  assign access_busy = access_core & ~core_in_reset_sync & crossing_busy;
+
+  // Hold off a RING_FLAGS write while an earlier access waits for the core
+  // A core reset can still abandon that access and set write lost after this header has left, and the clear would
+  // then erase a loss that no frame reported.
+  assign flags_write_busy = is_write & select_ring_flags & request;
+  assign access_accepted = (access_flags & ~flags_write_busy) | (access_core & ~core_in_reset_sync & ~crossing_busy);
+  assign access_busy = flags_write_busy | (access_core & ~core_in_reset_sync & crossing_busy);
   assign header_accepted = header_taken & access_accepted;
 
   // Status of a taken frame
@@ -290,12 +296,14 @@ module ring_node
   end
 
   // Write lost flag
+  // A ring reset sets it, because the ring side then forgets every access in flight and any loss that no frame
+  // has reported yet.
   assign lost_write = (abandon & request_write) | (launch_refused & pending_write);
   assign clear_lost = execute & ~pending_core & pending_write & input_data[0];
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      write_lost <= 1'b0;
+      write_lost <= 1'b1;
     end else if (lost_write) begin
       write_lost <= 1'b1;
     end else if (clear_lost) begin

@@ -562,9 +562,18 @@ module jablonec_thp_tb;
     kind = address_class(op, frames[index].word[1]);
     if (kind == 0)
       return 1 << ST_ERROR;
-    if (kind == 2)
-      return 1 << ST_ACCEPTED;
     flag = core_flag(header);
+
+    // Allow busy for a RING_FLAGS write while a core access may hold the crossing's request
+    // A core reset can keep the request up past the stated spacing, until the ring side sees the reset and
+    // abandons it.
+    if (kind == 2) begin
+      allowed = 1 << ST_ACCEPTED;
+      if (op == OP_WRITE && (header - last_core_accept < 16 || header <= busy_grace_until
+                             || (flag != 0 && header - last_core_accept < 24)))
+        allowed |= 1 << ST_BUSY;
+      return allowed;
+    end
     if (flag == 1)
       return 1 << ST_ERROR;
     allowed = 1 << ST_ACCEPTED;
@@ -1138,7 +1147,7 @@ module jablonec_thp_tb;
       #(0.003);
   endtask
 
-  task automatic core_reset_pulse(real length_ns, real offset_ns);
+  task automatic core_reset_pulse(real length_ns, real offset_ns, bit exact = 0);
     if (offset_ns > 0)
       #(offset_ns);
     step_off_clock_edges();
@@ -1167,14 +1176,17 @@ module jablonec_thp_tb;
       write_lost_settle = ring_cycle + 8;
     end
     #(length_ns);
-    @(core_tick);
+    if (exact)
+      step_off_clock_edges();
+    else
+      @(core_tick);
     rst_n = 1;
     core_rise_ring = ring_cycle;
     hold_until = cycle + 40;
   endtask
 
   // Assert the ring reset for a given time after the current ring tick
-  task automatic ring_reset_pulse(real length_ns);
+  task automatic ring_reset_pulse(real length_ns, bit exact = 0);
     step_off_clock_edges();
     ring_rst_n = 0;
     ring_in_reset = 1;
@@ -1191,14 +1203,20 @@ module jablonec_thp_tb;
           frames[beats[slot].frame].cut = 1;
       end
     read_kind = READ_NONE;
-    write_lost = 0;
     last_core_accept = -100;
     busy_grace_until = ring_cycle + RING_RESET_DELAY + 1;
     #(length_ns);
-    @(ring_tick);
+    if (exact)
+      step_off_clock_edges();
+    else
+      @(ring_tick);
     ring_rst_n = 1;
     ring_in_reset = 0;
-    ring_release = ring_cycle;
+    // Count a release after the rising edge in the next cycle
+    ring_release = ring_cycle + (exact && ring_clk ? 1 : 0);
+
+    // Set write lost, as the ring reset does
+    write_lost = 1;
   endtask
 
   // Power-up with both resets
@@ -1206,6 +1224,7 @@ module jablonec_thp_tb;
     rst_n = 0;
     ring_rst_n = 0;
     ring_in_reset = 1;
+    write_lost = 1;
     scan_en = 0;
     scan_in = '0;
     enable_control = enables;
@@ -1233,6 +1252,10 @@ module jablonec_thp_tb;
     wait_ring(10);
     fill_percent = 30;
     progress("out of reset");
+
+    // check write lost after power-up, then clear it as a controller does
+    reg_expect(ADDR_RING_FLAGS, 64'd1, "RING_FLAGS after power-up");
+    clear_write_lost();
   endtask
 
   // Read the status register and compare its lane bits
@@ -2173,6 +2196,37 @@ module jablonec_thp_tb;
       fail("spacing: read return 16 cycles after the request was not ready with the staged word");
     settle_applies();
 
+    // check RING_FLAGS write at the stated spacing
+    // Every RING_FLAGS write follows a core access by 16 ring cycles and must be accepted, although a RING_FLAGS
+    // write right behind a core access comes back busy.
+    progress("check RING_FLAGS write at the stated spacing: 16 ring cycles after a staged write, a commit, a read and a LANE_MASK write");
+    wait_ring(20);
+    base = ring_cycle + 2;
+    random_words(1, words);
+    send_frame(header_word(OP_WRITE, 0), ADDR_COEF_STAGED + 4*1 + 2, words[2][31:0], words[2][63:32], 4, base,
+               ids[0]);
+    send_frame(header_word(OP_WRITE, 0), ADDR_RING_FLAGS, 1, 0, 4, base + 16, ids[1]);
+    send_frame(header_word(OP_WRITE, 0), ADDR_COMMIT, 1, 0, 4, base + 32, ids[2]);
+    send_frame(header_word(OP_WRITE, 0), ADDR_RING_FLAGS, 1, 0, 4, base + 48, ids[3]);
+    send_frame(header_word(OP_READ, 0), ADDR_COEF_STAGED + 4*1 + 2, 0, 0, 4, base + 64, ids[4]);
+    send_frame(header_word(OP_WRITE, 0), ADDR_RING_FLAGS, 1, 0, 4, base + 80, ids[5]);
+    send_frame(header_word(OP_WRITE, 0), ADDR_LANE_MASK, 32'hFFFF, 0, 4, base + 96, ids[6]);
+    send_frame(header_word(OP_WRITE, 0), ADDR_RING_FLAGS, 1, 0, 4, base + 112, ids[7]);
+    wait_done(ids[7]);
+    for (int k = 1; k < 8; k++)
+      if (frames[ids[k]].header_cycle - frames[ids[k - 1]].header_cycle != 16)
+        fail($sformatf("bench: spacing frame %0d left %0d ring cycles after the one before", k,
+                       frames[ids[k]].header_cycle - frames[ids[k - 1]].header_cycle));
+    for (int k = 0; k < 8; k++)
+      if (frames[ids[k]].status != ST_ACCEPTED)
+        fail($sformatf("check RING_FLAGS write at the stated spacing: %s sent %0d ring cycles after the first got status %0d",
+                       k % 2 == 1 ? "RING_FLAGS write" : "core access", 16 * k, frames[ids[k]].status));
+    send_frame(header_word(OP_RETURN, 0), 0, 0, 0, 4, 0, index);
+    wait_done(index);
+    if (frames[index].status != ST_READY || {frames[index].out_word[3], frames[index].out_word[2]} != words[2])
+      fail("check RING_FLAGS write at the stated spacing: read of the staged word was not ready with it");
+    settle_applies();
+
     // register access details
     progress("RING_FLAGS, LANE_MASK, CAPTURE and STATUS");
     reg_expect(ADDR_RING_FLAGS, 64'd0, "RING_FLAGS");
@@ -2342,13 +2396,29 @@ module jablonec_thp_tb;
     wait_ring(10);
   endtask
 
-  // Clear write lost if it is set
+  // Clear write lost, sending the write again while busy
   task automatic clear_write_lost();
-    int index;
+    int status;
     wait_ring(8);
-    frame_now(header_word(OP_WRITE, 0), ADDR_RING_FLAGS, 64'd1, index);
-    if (frames[index].status != ST_ACCEPTED)
-      fail($sformatf("RING_FLAGS write got status %0d", frames[index].status));
+    reg_write(ADDR_RING_FLAGS, 64'd1, status);
+    if (status != ST_ACCEPTED)
+      fail($sformatf("RING_FLAGS write got status %0d", status));
+  endtask
+
+  // Read RING_FLAGS and the request's header bit 23
+  task automatic read_write_lost(output bit flag, output bit header_flag, output int status);
+    int index;
+    int tries;
+    tries = 0;
+    do begin
+      frame_now(header_word(OP_READ, 0), ADDR_RING_FLAGS, 64'd0, index);
+      tries++;
+    end while (frames[index].status == ST_DROPPED && tries < 20);
+    header_flag = frames[index].lost;
+    send_frame(header_word(OP_RETURN, 0), 0, 0, 0, 4, 0, index);
+    wait_done(index);
+    status = frames[index].status;
+    flag = frames[index].out_word[2][0];
   endtask
 
   // Send one taken frame to learn write lost
@@ -2366,7 +2436,17 @@ module jablonec_thp_tb;
     int lost_seen;
     logic [63:0] value;
     logic [63:0] old_word;
+    logic [63:0] new_word;
     logic [63:0] words [4];
+    int ids [2];
+    bit flag;
+    bit header_flag;
+    bit reported;
+    real core_reset_min_ns;
+    real ring_reset_min_ns;
+    real fall;
+    int gap;
+    int missed;
     start_up(16'b1001_0001_0001_0001, 85);
     progress("loading lanes 0 4 8 12 15");
     load_lanes(16'b1001_0001_0001_0001, 1);
@@ -2425,6 +2505,23 @@ module jablonec_thp_tb;
     wait_cycles(200);
     check_staged(5, 3);
 
+    // check write lost after a ring reset
+    reg_expect(ADDR_RING_FLAGS, 64'd1, "RING_FLAGS after a ring reset");
+
+    // check RING_FLAGS write behind a core access
+    progress("check RING_FLAGS write behind a core access: busy, write lost kept");
+    send_frame(header_word(OP_WRITE, 0), ADDR_COEF_STAGED + 4*5 + 3, $urandom(), $urandom(), 4, 0, ids[0]);
+    send_frame(header_word(OP_WRITE, 0), ADDR_RING_FLAGS, 1, 0, 4, 0, ids[1]);
+    wait_done(ids[1]);
+    if (frames[ids[0]].status != ST_ACCEPTED || frames[ids[1]].status != ST_BUSY)
+      fail($sformatf("check RING_FLAGS write behind a core access: staged write and RING_FLAGS write got status %0d and %0d, expected %0d and %0d",
+                     frames[ids[0]].status, frames[ids[1]].status, ST_ACCEPTED, ST_BUSY));
+    wait_ring(16);
+    reg_expect(ADDR_RING_FLAGS, 64'd1, "RING_FLAGS after a busy RING_FLAGS write");
+    clear_write_lost();
+    reg_expect(ADDR_RING_FLAGS, 64'd0, "RING_FLAGS after clearing");
+    check_staged(5, 3);
+
     // check DR-19: a write abandoned by a core reset sets write lost
     progress("DR-19: writes cut by a core reset set write lost until cleared");
     lost_seen = 0;
@@ -2467,6 +2564,125 @@ module jablonec_thp_tb;
     progress($sformatf("DR-19: write lost seen in %0d of 8 attempts", lost_seen));
     if (lost_seen == 0)
       fail("DR-19: no attempt abandoned a write");
+
+    // check DR-19 clear after a write
+    // A staged write is followed at once by a RING_FLAGS clear, and the core reset falls 2.25 to 4 ring cycles after
+    // the write's header arrives. A controller repeats only the writes sent since its last clear, so the write must
+    // be carried out, or the loss must show in the clear's own header, or the clear must come back busy and the
+    // loss show afterwards.
+    core_reset_min_ns = 3.0 * ring_period_ns + 0.001;
+    ring_reset_min_ns = 4.0 * ring_period_ns + 0.001;
+    fill_percent = 0;
+    lost_seen = 0;
+    missed = 0;
+    progress("check DR-19 clear after a write: core reset 2.25 to 4 ring cycles after a staged write's header");
+    for (int step = 0; step < 15; step++) begin
+      int phase;
+      phase = step % 4;
+      fall = 2.25 + 0.125 * step;
+      if (write_lost != 0)
+        clear_write_lost();
+      wait_ring(16);
+      old_word = staged[5][phase];
+      new_word = {$urandom(), $urandom()};
+      send_frame(header_word(OP_WRITE, 0), ADDR_COEF_STAGED + 4*5 + phase, new_word[31:0], new_word[63:32], 4, 0,
+                 ids[0]);
+      send_frame(header_word(OP_WRITE, 0), ADDR_RING_FLAGS, 1, 0, 4, 0, ids[1]);
+      while (frames[ids[0]].sent < 1)
+        @(ring_tick);
+      #(fall * ring_period_ns);
+      core_reset_pulse(core_reset_min_ns, 0.0, 1);
+      wait_done(ids[1]);
+      wait_ring(12);
+      read_write_lost(flag, header_flag, status);
+      if (status != ST_READY)
+        fail($sformatf("check DR-19 clear after a write: RING_FLAGS read got status %0d", status));
+      reported = frames[ids[1]].lost || (frames[ids[1]].status == ST_BUSY && (flag || header_flag));
+      reg_read(ADDR_COEF_STAGED + 4*5 + phase, value, status);
+      progress($sformatf("core reset %0.3f ring cycles after the write's header: write status %0d, clear status %0d bit 23 %0d, then RING_FLAGS %0d bit 23 %0d, write carried out %0d",
+                         fall, frames[ids[0]].status, frames[ids[1]].status, frames[ids[1]].lost, flag, header_flag,
+                         value == new_word));
+      if (status != ST_READY)
+        fail($sformatf("check DR-19 clear after a write: read-back got status %0d", status));
+      else if (value != old_word && value != new_word)
+        fail($sformatf("check DR-19 clear after a write: staged word is %h, neither %h nor %h", value, old_word,
+                       new_word));
+      else if (frames[ids[0]].status != ST_ACCEPTED && value != old_word)
+        fail($sformatf("check DR-19 clear after a write: write with status %0d was carried out",
+                       frames[ids[0]].status));
+      else if (frames[ids[0]].status == ST_ACCEPTED && value != new_word && !reported) begin
+        fail($sformatf("check DR-19 clear after a write: core reset %0.3f ring cycles after the header: accepted write neither carried out nor reported lost (clear status %0d bit 23 %0d, then RING_FLAGS %0d)",
+                       fall, frames[ids[1]].status, frames[ids[1]].lost, flag));
+        missed++;
+      end
+      if (value == old_word)
+        lost_seen++;
+      staged[5][phase] = value;
+      staged_unsure[5][phase] = 0;
+    end
+    progress($sformatf("check DR-19 clear after a write: write lost at %0d of 15 reset times, %0d of them unreported",
+                       lost_seen, missed));
+    if (lost_seen == 0)
+      fail("check DR-19 clear after a write: no reset time abandoned the write");
+
+    // check DR-19 ring reset after a loss
+    // A core reset abandons a staged write, and the ring reset falls 0 to 40 ring cycles after the write's frame,
+    // with no frame for this block in between. The loss must show after the ring reset.
+    progress("check DR-19 ring reset after a loss: ring reset 0 to 40 ring cycles after a write that a core reset cut");
+    lost_seen = 0;
+    missed = 0;
+    for (int trial = 0; trial < 9; trial++) begin
+      int phase;
+      phase = trial % 4;
+      fall = 0.5 + 0.5 * (trial % 5);
+      gap = 5 * trial;
+      if (write_lost != 0)
+        clear_write_lost();
+      wait_ring(16);
+      old_word = staged[5][phase];
+      new_word = {$urandom(), $urandom()};
+      send_frame(header_word(OP_WRITE, 0), ADDR_COEF_STAGED + 4*5 + phase, new_word[31:0], new_word[63:32], 4, 0,
+                 ids[0]);
+      while (frames[ids[0]].sent < 1)
+        @(ring_tick);
+      fork
+        begin
+          #(fall * ring_period_ns);
+          core_reset_pulse(core_reset_min_ns, 0.0, 1);
+        end
+        begin
+          #((4 + gap) * ring_period_ns);
+          ring_reset_pulse(ring_reset_min_ns, 1);
+        end
+      join
+      wait_ring(6);
+      read_write_lost(flag, header_flag, status);
+      if (status != ST_READY)
+        fail($sformatf("check DR-19 ring reset after a loss: RING_FLAGS read got status %0d", status));
+      reg_read(ADDR_COEF_STAGED + 4*5 + phase, value, status);
+      progress($sformatf("core reset %0.1f ring cycles after the write's header, ring reset %0d ring cycles after its frame: write status %0d, then RING_FLAGS %0d bit 23 %0d, write carried out %0d",
+                         fall, gap, frames[ids[0]].status, flag, header_flag, value == new_word));
+      if (status != ST_READY)
+        fail($sformatf("check DR-19 ring reset after a loss: read-back got status %0d", status));
+      else if (value != old_word && value != new_word)
+        fail($sformatf("check DR-19 ring reset after a loss: staged word is %h, neither %h nor %h", value, old_word,
+                       new_word));
+      else if (value != new_word && !(flag && header_flag)) begin
+        fail($sformatf("check DR-19 ring reset after a loss: ring reset %0d ring cycles after the write's frame: write not carried out and RING_FLAGS %0d, bit 23 %0d after the ring reset",
+                       gap, flag, header_flag));
+        missed++;
+      end
+      if (value == old_word)
+        lost_seen++;
+      staged[5][phase] = value;
+      staged_unsure[5][phase] = 0;
+    end
+    progress($sformatf("check DR-19 ring reset after a loss: write lost in %0d of 9 trials, %0d of them unreported",
+                       lost_seen, missed));
+    if (lost_seen == 0)
+      fail("check DR-19 ring reset after a loss: no core reset abandoned the write");
+    clear_write_lost();
+    fill_percent = 30;
 
     // check DR-6: a commit cut by a core reset is not carried out again after it
     progress("check DR-6: commits of lane 0 cut by a core reset");
@@ -2689,7 +2905,7 @@ module jablonec_thp_tb;
     next_frame = 0;
     current_frame = -1;
     fill_percent = 0;
-    write_lost = 0;
+    write_lost = 1;
     read_kind = READ_NONE;
     last_core_accept = -100;
     core_fall_ring = 0;
