@@ -7,7 +7,7 @@ JABLONEC-THP is the transmit precoder hard macro of one 16-lane transmitter row,
    :start-after: .. begin [source]
    :end-before: .. end [source]
 
-Run R13 is ``make signoff`` from a clean checkout of commit 72c7a49, and T11 is its tile, whose database that run rebuilt byte for byte. Both levels read ``SIGNOFF PASS`` at the release bars, and every project check passed, flat timing included, so this is the released build (release 1.0). The tables are written by ``scripts/integration_tables.py`` from that build's reports (see What was run).
+Run R14 is ``make signoff`` of commit 9007347, and T11 is its tile, built again from the same inputs by the same flow. R14 is main's build of record, and its design differs from release 1.0's only in the ring node (the interface specification, section Write lost). Both levels read ``SIGNOFF PASS`` at the ordinary bars, and every project check passed but one: the farthest of the tiles' port registers lies 45.7 ps from their mean at SS, against 45 ps (see Port budgets). Main's design is therefore not signed off, and R14 is not a release. Release 1.0 is R13's build of commit 72c7a49 (tag ``v1.0``), which passed every check at the release bars, and the release's views come from that build. The tables are written by ``scripts/integration_tables.py`` from R14's reports (see What was run).
 
 Hand-off views
 --------------
@@ -91,7 +91,7 @@ Flat timing times the whole block at once, with each tile copy's own netlist and
    :start-after: .. begin [insertion]
    :end-before: .. end [insertion]
 
-The specification's limits are 595 ps of insertion and 100 ps of skew over every register of the block, in every mode.
+The specification's limits are 595 ps of insertion and 100 ps of skew over every register of the block, in every mode. In R14 lanes 10 and 11 arrive last, about 7 ps after lanes 12 to 15, because the router put signal wires beside the trunk's spans to them (see Port budgets).
 
 .. include:: integration_tables.rst
    :start-after: .. begin [flat]
@@ -156,6 +156,8 @@ The port registers of all tiles must lie within 45 ps (5% of the period) of thei
    :start-after: .. begin [port_spread]
    :end-before: .. end [port_spread]
 
+R14 misses this limit at SS by 0.7 ps: lane 11's first ``pcs_data`` register lies 45.7 ps after the mean of 491.2 ps. The router put repeater nets of long wires along the row on the M6 tracks beside the trunk's spans to lanes 8 to 11 and to lanes 10 and 11 (4.2 and 1.9 fF of coupling), so the clock pins of lanes 10 and 11 come 6.5 ps after those of lanes 12 to 15. The miss stands in ``signoff/pending`` (see What was run). R13, the release build, read 42.9 ps.
+
 Resets
 ------
 
@@ -183,7 +185,7 @@ The register ring joins the 32 blocks of the die in one loop with the ring contr
 
 The blocks need no identifier pins. Every block decrements the hop count of every header that it forwards, modulo 32, and takes a frame that arrives with hop count 0. The controller therefore sends hop count 0 to reach the first block after it, 1 for the second, and so on. A taken frame leaves with hop count 31, which no other block of a 32-block ring sees as 0.
 
-A frame is four beats in consecutive ``ring_clk`` cycles, a header marked by ``ring_in_first``, an address and two data words. Each block forwards every beat exactly two ``ring_clk`` cycles after it arrived, so each block sees a frame two ``ring_clk`` cycles after the block before it, and the 32 blocks of the ring add 64 cycles to its round trip. Accesses to one block whose headers are at least 16 ``ring_clk`` cycles apart never come back busy. The interface specification gives the frame and its status in sections Beats and frames and Status of a taken frame, the access spacing in section Spacing, and the writes that a core reset can cut in section Write lost.
+A frame is four beats in consecutive ``ring_clk`` cycles, a header marked by ``ring_in_first``, an address and two data words. Each block forwards every beat exactly two ``ring_clk`` cycles after it arrived, so each block sees a frame two ``ring_clk`` cycles after the block before it, and the 32 blocks of the ring add 64 cycles to its round trip. Accesses to one block whose headers are at least 16 ``ring_clk`` cycles apart never come back busy, except a ``RING_FLAGS`` write behind an access that a core reset cuts. The interface specification gives the frame and its status in sections Beats and frames and Status of a taken frame, the access spacing in section Spacing, and in section Write lost the writes that a core reset can cut and the write-lost flag that every ring reset sets, power-up included.
 
 Power
 -----
@@ -232,7 +234,7 @@ The gated-flop share is counted on the routed netlists. A flop counts as gated w
 What was run
 ------------
 
-``make handoff`` ran on R13's build after its ``make signoff`` (27 minutes), and its own check passed all 13 parts: it reads every view back, the LEF pins against the routed database, each Liberty in OpenSTA timing every budgeted port against its budget, the GDS top cell and outline, the parasitics and the netlists with the constraints. The check does not compare the views' figures with these notes. Every figure here comes from the routed databases and from the reports that ``make signoff`` wrote on the same build.
+``make handoff`` ran on R14's build (23 minutes), as on R13's build for the release, and its own check passed all 13 parts on both: it reads every view back, the LEF pins against the routed database, each Liberty in OpenSTA timing every budgeted port against its budget, the GDS top cell and outline, the parasitics and the netlists with the constraints. The check does not compare the views' figures with these notes. Every figure here comes from the routed databases and from the reports that ``make signoff`` wrote on the same build.
 
 .. include:: integration_tables.rst
    :start-after: .. begin [verdicts]
@@ -252,8 +254,8 @@ What stands in ``signoff/pending``, each with its figure:
 
 The README, section Open items, lists the known weaknesses. These concern you most:
 
-- Flat timing counts the port budgets from the whole block's reference register, and sign-off of the top counts them from the top's own registers, so the two read different slacks on the same port. In R13 flat timing reads ``pcs_valid`` at +61.8 ps of setup at SS and +22.2 ps of hold at FF, and ``lane_enable`` hold at +12.0 ps at FF, the narrowest input.
-- The clock insertion has 18.4 ps to spare at SS (576.6 ps against 595), and a tile whose tree is rebuilt can move it: T11's tree puts 356 registers up to 30 ps after the rest of its tree (the run record Top around tile T11, section The clock insertion miss).
+- Flat timing counts the port budgets from the whole block's reference register, and sign-off of the top counts them from the top's own registers, so the two read different slacks on the same port. In R14 flat timing reads ``pcs_valid`` at +74.0 ps of setup at SS and +18.3 ps of hold at FF, and ``lane_enable`` hold at +5.8 ps at FF, the narrowest input.
+- The clock insertion has 12.8 ps to spare at SS (582.2 ps against 595), and routing beside the trunk or a tile whose tree is rebuilt can move it. In R14 the wires beside the trunk put lanes 10 and 11 last, which also makes the port-register spread miss (see Port budgets). T11's tree puts 356 registers up to 30 ps after the rest of its tree (the run record Top around tile T11, section The clock insertion miss).
 - The IR drop at full load has not been computed (see Power).
 - The SRAMs' timing and power rest on their typical-only Liberty, so every figure that involves them is an estimate.
 - The timing models leave out the on-chip variation derate and clock uncertainty, and the shift mode has no model (JABLONEC-THP hand-off views, section Timing models).

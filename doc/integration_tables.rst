@@ -1,12 +1,12 @@
-.. Written by scripts/integration_tables.py from the reports of run R13 (top) and T11 (tile)
-.. (flow of commit 72c7a49). Do not edit: run the script again on the build.
+.. Written by scripts/integration_tables.py from the reports of run R14 (top) and T11 (tile)
+.. (flow of commit 9007347). Do not edit: run the script again on the build.
 
 JABLONEC-THP integration figures
 ================================
 
 .. begin [source]
 
-The figures in these tables come from run R13 (top) and T11 (tile), built from commit 72c7a49.
+The figures in these tables come from run R14 (top) and T11 (tile), built from commit 9007347.
 
 .. end [source]
 
@@ -23,19 +23,19 @@ The figures in these tables come from run R13 (top) and T11 (tile), built from c
      - Setup WNS at SS (ps)
      - Hold WNS at FF (ps)
    * - ``lane_tile``
-     - ``SIGNOFF PASS`` at the release bars
-     - 28 of 34
-     - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); levels n/a (no macro is a hardened block with a gds and no netlist); macros n/a (the layout holds no macro); rebuilt n/a (no [[rebuilt]] view is listed)
+     - ``SIGNOFF PASS``
+     - 27 of 34
+     - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); levels n/a (no macro is a hardened block with a gds and no netlist); macros n/a (the layout holds no macro); rebuilt n/a (no [[rebuilt]] view is listed); record n/a (22 figures were written to runs/signoff.csv, not compared)
      - none
      - 17.0
      - 12.6
    * - ``jablonec_thp``
-     - ``SIGNOFF PASS`` at the release bars
-     - 30 of 34
-     - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); rebuilt n/a (no [[rebuilt]] view is listed)
+     - ``SIGNOFF PASS``
+     - 29 of 34
+     - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); rebuilt n/a (no [[rebuilt]] view is listed); record n/a (23 figures were written to runs/signoff.csv, not compared)
      - none
-     - 68.8
-     - 8.0
+     - 53.3
+     - 9.3
 
 .. end [signoff]
 
@@ -47,13 +47,13 @@ The figures in these tables come from run R13 (top) and T11 (tile), built from c
    * - Part of ``make signoff``
      - Verdict
    * - ``signoff`` on ``lane_tile``
-     - ``SIGNOFF PASS`` at the release bars
+     - ``SIGNOFF PASS``
    * - ``signoff`` on ``jablonec_thp``
-     - ``SIGNOFF PASS`` at the release bars
+     - ``SIGNOFF PASS``
    * - ``make own-checks-lane_tile``
      - PASS
    * - ``make own-checks-jablonec_thp``
-     - PASS
+     - FAIL
    * - ``make scan-shift-lane_tile``
      - PASS
    * - ``make scan-shift-jablonec_thp``
@@ -67,7 +67,14 @@ The figures in these tables come from run R13 (top) and T11 (tile), built from c
 
 .. begin [misses]
 
-No miss stands: ``signoff/pending`` has no row.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Key
+     - Figure and cause
+   * - ``port_register_spread``
+     - fails on R14 (top around tile T11, commit 9007347): at SS the farthest port register of the tiles lies 45.7 ps from their mean of 491.2 ps (limit 45), lane 11's first pcs_data register behind the late one of T11's four tree delay buffers; FF reads 29.0 ps, R13 read 42.9 ps at SS. Cause: the router put repeater nets of the long wires along the row on the M6 tracks beside the trunk (net13644 and net13650 at y 80.272 um beside the ew span at 80.080 um, 4.2 fF of coupling, and net13643 beside the ewe span, 1.9 fF), while the trunk's other spans have none, so the clock pins of lanes 10 and 11 come 6.5 ps after those of lanes 12 to 15 and lanes 8 and 9 3.5 ps; the trunk's drawn spans have no keep-out on the tracks beside them; experiment E15, the same flow with M6 obstructions beside the trunk's spines, reads 42.8 ps at SS from R14's clock-tree database, but sign-off's routing check flags its obstructions (50 M6 spacing markers), so it is not in the flow
 
 .. end [misses]
 
@@ -87,18 +94,18 @@ No miss stands: ``signoff/pending`` has no row.
    * - ``lane_tile``
      - VDD
      - 0.24
-     - 1.65
+     - 1.67
      - at most 1%
      - ``clkbuf_2_0_0_lane_clk`` at (36.234, 39.15)
-     - 10.0 mW at 0.7 V
+     - 10.2 mW at 0.7 V
      - PASS
    * - ``lane_tile``
      - VSS
      - 0.25
-     - 1.75
+     - 1.76
      - at most 1%
      - ``clkbuf_2_0_0_lane_clk`` at (36.234, 39.42)
-     - 10.0 mW at 0.7 V
+     - 10.2 mW at 0.7 V
      - PASS
    * - ``jablonec_thp``
      - VDD
@@ -106,7 +113,7 @@ No miss stands: ``signoff/pending`` has no row.
      - 10.2
      - at most 2%
      - ``u_loader.u_sram.u_macro`` at (1080.51, 57.12)
-     - 189.0 mW at 0.7 V
+     - 192.0 mW at 0.7 V
      - PASS
    * - ``jablonec_thp``
      - VSS
@@ -114,11 +121,11 @@ No miss stands: ``signoff/pending`` has no row.
      - 9.87
      - at most 2%
      - ``u_loader.u_sram.u_macro`` at (1080.51, 56.736)
-     - 189.0 mW at 0.7 V
+     - 192.0 mW at 0.7 V
      - PASS
    * - both levels added
      - VDD
-     - 1.69
+     - 1.70
      -
      - at most 3%
      -
@@ -146,90 +153,90 @@ No miss stands: ``signoff/pending`` has no row.
      - FF, func (ps)
      - FF, shift (ps)
    * - lane 0
-     - 501.3 to 574.4
-     - 501.3 to 574.4
-     - 360.2 to 401.8
-     - 360.2 to 401.8
+     - 503.0 to 576.2
+     - 503.0 to 576.2
+     - 362.0 to 403.6
+     - 362.0 to 403.6
    * - lane 1
-     - 501.3 to 574.5
-     - 501.3 to 574.5
-     - 360.3 to 401.9
-     - 360.3 to 401.9
+     - 503.1 to 576.2
+     - 503.1 to 576.2
+     - 362.0 to 403.6
+     - 362.0 to 403.6
    * - lane 2
-     - 501.8 to 574.9
-     - 501.8 to 574.9
-     - 360.9 to 402.5
-     - 360.9 to 402.5
+     - 503.5 to 576.7
+     - 503.5 to 576.7
+     - 362.6 to 404.2
+     - 362.6 to 404.2
    * - lane 3
-     - 501.7 to 574.9
-     - 501.7 to 574.9
-     - 360.8 to 402.4
-     - 360.8 to 402.4
+     - 503.5 to 576.6
+     - 503.5 to 576.6
+     - 362.6 to 404.2
+     - 362.6 to 404.2
    * - lane 4
-     - 501.0 to 574.2
-     - 501.0 to 574.2
-     - 360.2 to 401.8
-     - 360.2 to 401.8
+     - 502.5 to 575.6
+     - 502.5 to 575.6
+     - 361.6 to 403.2
+     - 361.6 to 403.2
    * - lane 5
-     - 500.5 to 573.7
-     - 500.5 to 573.7
-     - 359.7 to 401.3
-     - 359.7 to 401.3
+     - 502.5 to 575.7
+     - 502.5 to 575.7
+     - 361.7 to 403.3
+     - 361.7 to 403.3
    * - lane 6
-     - 500.8 to 573.9
-     - 500.8 to 573.9
-     - 360.0 to 401.6
-     - 360.0 to 401.6
+     - 502.7 to 575.8
+     - 502.7 to 575.8
+     - 361.8 to 403.4
+     - 361.8 to 403.4
    * - lane 7
-     - 501.4 to 574.5
-     - 501.4 to 574.5
-     - 360.6 to 402.2
-     - 360.6 to 402.2
+     - 502.3 to 575.5
+     - 502.3 to 575.5
+     - 361.5 to 403.1
+     - 361.5 to 403.1
    * - lane 8
-     - 502.7 to 575.9
-     - 502.7 to 575.9
-     - 361.9 to 403.5
-     - 361.9 to 403.5
+     - 505.6 to 578.8
+     - 505.6 to 578.8
+     - 364.6 to 406.2
+     - 364.6 to 406.2
    * - lane 9
-     - 502.3 to 575.4
-     - 502.3 to 575.4
-     - 361.4 to 403.0
-     - 361.4 to 403.0
+     - 505.5 to 578.6
+     - 505.5 to 578.6
+     - 364.5 to 406.1
+     - 364.5 to 406.1
    * - lane 10
-     - 503.4 to 576.5
-     - 503.4 to 576.5
-     - 362.1 to 403.7
-     - 362.1 to 403.7
+     - 508.9 to 582.0
+     - 508.9 to 582.0
+     - 367.2 to 408.8
+     - 367.2 to 408.8
    * - lane 11
-     - 503.4 to 576.6
-     - 503.4 to 576.6
-     - 362.2 to 403.8
-     - 362.2 to 403.8
+     - 509.0 to 582.2
+     - 509.0 to 582.2
+     - 367.4 to 409.0
+     - 367.4 to 409.0
    * - lane 12
-     - 500.0 to 573.1
-     - 500.0 to 573.1
-     - 359.2 to 400.8
-     - 359.2 to 400.8
+     - 502.1 to 575.3
+     - 502.1 to 575.3
+     - 361.3 to 402.9
+     - 361.3 to 402.9
    * - lane 13
-     - 500.0 to 573.2
-     - 500.0 to 573.2
-     - 359.3 to 400.9
-     - 359.3 to 400.9
+     - 502.3 to 575.4
+     - 502.3 to 575.4
+     - 361.4 to 403.0
+     - 361.4 to 403.0
    * - lane 14
-     - 500.0 to 573.1
-     - 500.0 to 573.1
-     - 359.1 to 400.7
-     - 359.1 to 400.7
+     - 502.3 to 575.4
+     - 502.3 to 575.4
+     - 361.3 to 402.9
+     - 361.3 to 402.9
    * - lane 15
-     - 499.8 to 572.9
-     - 499.8 to 572.9
-     - 358.9 to 400.5
-     - 358.9 to 400.5
+     - 502.1 to 575.2
+     - 502.1 to 575.2
+     - 361.1 to 402.7
+     - 361.1 to 402.7
    * - top's registers and SRAMs
-     - 520.1 to 563.1
-     - 520.1 to 563.1
-     - 376.6 to 406.7
-     - 376.6 to 406.7
+     - 516.0 to 567.0
+     - 516.0 to 567.0
+     - 378.1 to 406.2
+     - 378.1 to 406.2
 
 .. end [insertion]
 
@@ -251,37 +258,37 @@ No miss stands: ``signoff/pending`` has no row.
      - SS
      - 16.9
      - 0
-     - 27.1
-     - 499.8 to 576.6
-     - 76.8
-     - 79.0 to 85.0
+     - 25.3
+     - 502.1 to 582.2
+     - 80.1
+     - 77.4 to 85.5
      - PASS
    * - func
      - FF
-     - 232.3
+     - 233.6
      - 0
-     - 8.0
-     - 358.9 to 406.7
+     - 5.8
+     - 361.1 to 409.0
      - 47.9
-     - 48.7 to 53.0
+     - 47.7 to 53.9
      - PASS
    * - shift
      - SS
-     - 693.1
+     - 699.0
      - 0
-     - 27.1
-     - 499.8 to 576.6
-     - 76.8
-     - 79.0 to 85.0
+     - 25.3
+     - 502.1 to 582.2
+     - 80.1
+     - 77.4 to 85.5
      - PASS
    * - shift
      - FF
-     - 791.8
+     - 797.2
      - 0
-     - 8.0
-     - 358.9 to 406.7
+     - 5.8
+     - 361.1 to 409.0
      - 47.9
-     - 48.7 to 53.0
+     - 47.7 to 53.9
      - PASS
 
 .. end [flat]
@@ -301,38 +308,38 @@ No miss stands: ``signoff/pending`` has no row.
      - SS
      - ``clk``
      - setup (late arrival)
-     - 534.0
-     - 504.6
+     - 536.8
+     - 517.2
    * - func
      - FF
      - ``clk``
      - hold (early arrival)
-     - 327.2
-     - 360.9
+     - 328.9
+     - 369.6
    * - func
      - SS
      - ``ring_clk``
      - setup (late arrival)
-     - 82.1
-     - 75.9
+     - 82.0
+     - 75.8
    * - shift
      - SS
      - ``clk``
      - setup (late arrival)
-     - 534.0
-     - 504.6
+     - 536.8
+     - 517.2
    * - shift
      - FF
      - ``clk``
      - hold (early arrival)
-     - 327.2
-     - 360.9
+     - 328.9
+     - 369.6
    * - shift
      - SS
      - ``ring_clk``
      - setup (late arrival)
-     - 82.1
-     - 75.9
+     - 82.0
+     - 75.8
 
 .. end [reference]
 
@@ -351,29 +358,29 @@ No miss stands: ``signoff/pending`` has no row.
    * - func
      - SS
      - 15728
-     - 488.8
-     - +42.9
+     - 491.2
+     - +45.7
      - lane 11
-     - PASS
+     - FAIL
    * - func
      - FF
      - 15728
-     - 345.9
-     - +26.5
+     - 348.2
+     - +29.0
      - lane 11
      - PASS
    * - shift
      - SS
      - 15728
-     - 488.8
-     - +42.9
+     - 491.2
+     - +45.7
      - lane 11
-     - PASS
+     - FAIL
    * - shift
      - FF
      - 15728
-     - 345.9
-     - +26.5
+     - 348.2
+     - +29.0
      - lane 11
      - PASS
 
@@ -395,33 +402,33 @@ No miss stands: ``signoff/pending`` has no row.
      - Leakage (mW)
      - SRAMs, apart (mW)
    * - full load (16 lanes)
-     - 375.7
+     - 375.0
      - 100.0%
      -
-     - 359.7
-     - 22.26 to 22.74
-     - 16.0
-     - 53.6
+     - 359.6
+     - 22.20 to 22.80
+     - 15.3
+     - 53.7
      - 1.26
      - 9.3
    * - eight lanes
-     - 196.9
-     - 52.4%
+     - 196.0
+     - 52.3%
      - at most 60%
-     - 185.8
-     - 0.75 to 22.72
-     - 11.1
+     - 185.6
+     - 0.75 to 22.79
+     - 10.5
      - 28.7
      - 1.46
      - 9.3
    * - idle
-     - 18.5
-     - 4.9%
+     - 17.8
+     - 4.8%
      - at most 15%
      - 12.1
      - 0.75 to 0.75
-     - 6.4
-     - 3.7
+     - 5.8
+     - 3.8
      - 1.66
      - 9.3
 
@@ -437,17 +444,17 @@ No miss stands: ``signoff/pending`` has no row.
      - ``clk`` cycles
      - Leaf pins with activity
    * - full load (16 lanes)
-     - 8393.485 to 10199.485
+     - 8641.810 to 10447.810
      - 2000
-     - 1886804 of 1886804
+     - 1883124 of 1883124
    * - eight lanes
-     - 10208.515 to 12014.515
+     - 10456.840 to 12262.840
      - 2000
-     - 1886804 of 1886804
+     - 1883124 of 1883124
    * - idle
-     - 12023.545 to 13829.545
+     - 12271.870 to 14077.870
      - 2000
-     - 1886804 of 1886804
+     - 1883124 of 1883124
 
 .. end [windows]
 

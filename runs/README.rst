@@ -359,6 +359,28 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 4,274
      - die 2196.1 x 84.0
      - Clean run R13, sections The clean run and R13's checks
+   * - R14
+     - ``make signoff`` of commit 9007347 (the ring node's write-lost change) at the ordinary bars with ``--record``, on a build whose tile stages were made from 36adf87 in the same session (T11's flow rebuilt)
+     - GDS, ``SIGNOFF PASS`` at both levels (34 checks each), scan shift, power and flat timing pass (clk insertion 582.2 ps at SS); the top's own checks fail the port-register spread (45.7 ps at SS, limit 45)
+     - +53.3 (sign-off); +44.2 (flow); +16.9 (flat)
+     - 0
+     - +9.3 (sign-off); +9.3 (flow); +5.8 (flat)
+     - 0
+     - 0
+     - 4,293
+     - die 2196.1 x 84.0
+     - Run R14: the ring node's write-lost change
+   * - E15
+     - R14's clock-tree database, the trunk script with M6 obstructions from one spacing off each spine's edge to 0.32 um from its centre, global route to GDS in a copy of R14's build
+     - GDS; trunk coupling 0.1 fF (R14 4.2 fF), tile clock pins 308.0 to 312.0 ps at SS, port-register spread 42.8 ps at SS, the top's own checks pass; sign-off's routing check fails on 50 M6 spacing markers between the spines and the obstructions (timing, clocks and lvs pass)
+     - +44.4 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0
+     - 0
+     - 4,293
+     - die 2196.1 x 84.0
+     - Run R14: the ring node's write-lost change, section Experiment E15
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
 
@@ -367,11 +389,13 @@ The time of ``make signoff`` stage by stage, and the order in which it now runs 
 Runs of record
 --------------
 
-The block's run of record is R13: ``make signoff`` from a clean clone of main (commit 72c7a49) started and finished in one session, 4 hours 55 minutes, ending in ``SIGNOFF PASS`` at the release bars at both levels and PASS on every project check, flat timing included (the run record Clean run R13). Its tile is T11's database byte for byte (the run record Lane tile with pcs_valid out of the target select), and its top is E14's. ``runs/signoff.csv`` keeps T11's and R12's rows, against which R13's sign-off runs compared their figures and passed.
+Main's run of record is R14: ``make signoff`` of commit 9007347, the ring node's write-lost change, with ``SIGNOFF PASS`` at both levels and PASS on scan shift, power and flat timing, and one miss in the top's own checks, the port-register spread at SS (45.7 ps against 45), which stands in ``signoff/pending`` (the run record Run R14: the ring node's write-lost change). It is not a release: its tile stages were made from commit 36adf87 earlier in the same session, and it ran at the ordinary bars with ``--record``, so ``runs/signoff.csv`` holds R14's rows for both levels.
+
+Release 1.0's run of record is R13: ``make signoff`` from a clean clone of main (commit 72c7a49) started and finished in one session, 4 hours 55 minutes, ending in ``SIGNOFF PASS`` at the release bars at both levels and PASS on every project check, flat timing included (the run record Clean run R13). Its tile is T11's database byte for byte (the run record Lane tile with pcs_valid out of the target select), and its top is E14's. R13's sign-off runs compared their figures with T11's and R12's rows of ``runs/signoff.csv`` and passed.
 
 R12 (the run record Top around tile T11) was the top before it: ``SIGNOFF PASS`` but flat clk insertion at 600.7 ps at SS against 595 ps, which the trunk's smaller buffers of E13, with the climbs that E14 drew, took to 576.6 ps.
 
-Earlier tops, for comparison with R11, R12 and R13:
+Earlier tops, for comparison with R11 to R14:
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +442,13 @@ Earlier tops, for comparison with R11, R12 and R13:
      - 25.4 (``u_crossing.crossing_core.cmd_wdata[59]``)
      - 9.0 ps after
      - ``SIGNOFF PASS`` at the release bars, 30 checks, setup +68.8 ps, hold +8.0 ps
+   * - R14 (commit 9007347, tile T11)
+     - +16.9, +5.8
+     - 582.2 (skew 80.1)
+     - 575.9
+     - 25.9 (``u_registers.register_value[15]``)
+     - 19.2 ps after
+     - ``SIGNOFF PASS``, 34 checks, setup +53.3 ps, hold +9.3 ps
 
 R9 is the last top that passed flat timing as well. Neither R9 nor R10 can be rebuilt exactly, because their lane control registers' cells were stacked in the order of their memory addresses until commit 9945e47 (the run record Top routed to GDS, section Placement that followed memory addresses). Experiments E9 and E10 gave the far lane enable registers a clock buffer of their own and were not adopted. Experiment E11 put a sibling of the leaf buffer at each such register and took the worst register clock pin to 28.7 ps at TT on R11's placement, with sign-off's timing group passing. It is not in the flow yet.
 

@@ -386,3 +386,15 @@ top's sign-off run and ``make handoff`` (78 minutes for the part), and the top's
 before it. The make was stopped and started again once, five seconds after the tile's final stage, to read the
 emptied ``signoff/pending`` (the run record Clean run R13, section The clean run); the machine also ran that
 record's experiment and checks at low priority.
+
+Measured: run R14
+-----------------
+
+Run R14 is not a whole ``make signoff`` from an empty build folder: the tile's flow (``make lane_tile-final``, 63
+minutes) and the tile's views ran first in the same clone, and ``make signoff`` then started on that build (run
+record Run R14: the ring node's write-lost change). ``runs/r14_stage_times.rst`` counts from the tile's start. The
+tile took 63 minutes (detailed route and fill 29 at 14 threads, ECO stage 21),
+the top's synthesis and flow 79 (16:40 to 17:59 UTC), and the top's checks 72 (the top's sign-off run 60 minutes,
+the power report 29, flat timing 65). Tile, top and checks together took 3 hours 36 minutes, against R13's 4 hours
+55 minutes. Beside it ran the function checks of CI at three threads (16:40 to 17:20), short probes, from 18:27 experiment E15 at low
+priority (eight threads), and from 18:46 ``make handoff`` (two threads, 23 minutes).
