@@ -74,7 +74,7 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
    * - Key
      - Figure and cause
    * - ``port_register_spread``
-     - fails on R14 (top around tile T11, commit 9007347): at SS the farthest port register of the tiles lies 45.7 ps from their mean of 491.2 ps (limit 45), lane 11's first pcs_data register behind the late one of T11's four tree delay buffers; FF reads 29.0 ps, R13 read 42.9 ps at SS. Cause: the router put repeater nets of the long wires along the row on the M6 tracks beside the trunk (net13644 and net13650 at y 80.272 um beside the ew span at 80.080 um, 4.2 fF of coupling, and net13643 beside the ewe span, 1.9 fF), while the trunk's other spans have none, so the clock pins of lanes 10 and 11 come 6.5 ps after those of lanes 12 to 15 and lanes 8 and 9 3.5 ps; the trunk's drawn spans have no keep-out on the tracks beside them; experiment E15, the same flow with M6 obstructions beside the trunk's spines, reads 42.8 ps at SS from R14's clock-tree database, but sign-off's routing check flags its obstructions (50 M6 spacing markers), so it is not in the flow
+     - fails on R14 (top around tile T11, commit 9007347): at SS the farthest port register of the tiles lies 45.7 ps from their mean of 491.2 ps (limit 45), lane 11's first pcs_data register behind the late one of T11's four tree delay buffers; FF reads 29.0 ps, R13 read 42.9 ps at SS. Cause: the router put repeater nets of the long wires along the row on the M6 tracks beside the trunk (net13644 and net13650 at y 80.272 um beside the ew span at 80.080 um, 4.2 fF of coupling, and net13643 beside the ewe span, 1.9 fF), while the trunk's other spans have none, so the clock pins of lanes 10 and 11 come 6.5 ps after those of lanes 12 to 15 and lanes 8 and 9 3.5 ps; the trunk's drawn spans have no keep-out on the tracks beside them; experiment E15, the same flow with M6 obstructions beside the trunk's spines, reads 42.8 ps at SS from R14's clock-tree database, but sign-off's routing check flags its obstructions (50 M6 spacing markers); experiment E16, with the obstructions two M6 pitches off each spine's centre, passes that routing check but reads 45.2 ps, since the ew span's capacitance to ground rose to 31.0 fF; neither is in the flow
 
 .. end [misses]
 

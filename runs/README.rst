@@ -381,6 +381,17 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 4,293
      - die 2196.1 x 84.0
      - Run R14: the ring node's write-lost change, section Experiment E15
+   * - E16
+     - E15 with each obstruction from two M6 pitches off the spine's centre
+     - GDS; sign-off's routing check passes on the routed database before the ECO stage; trunk coupling 0.11 fF, but the ew span's ground capacitance 31.0 fF; port-register spread 45.2 ps at SS (fails)
+     - +42.2 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0
+     - 0
+     - 4,293
+     - die 2196.1 x 84.0
+     - Run R14: the ring node's write-lost change, section Experiment E16
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
 

@@ -107,7 +107,7 @@ from other nets, not the trunk rule's double spacing, since the router applies a
 it. R13's build was not kept, so its spans' coupling was not read; its tile clock pins spread 3.3 ps at SS by the
 flow's reading, against R14's 6.3 ps.
 
-The miss stands in ``signoff/pending`` as ``port_register_spread``. Experiment E15 below tries the fix.
+The miss stands in ``signoff/pending`` as ``port_register_spread``. Experiments E15 and E16 below try a fix.
 
 Experiment E15: M6 keep-outs beside the spines
 ----------------------------------------------
@@ -167,6 +167,24 @@ same for the router.
 
 E15 is not signed off whole: sign-off's other checks, flat timing, the power report and the hand-off were not run
 on it. Its script is not on main, because it fails sign-off's routing check.
+
+Experiment E16: the obstructions two pitches off
+------------------------------------------------
+
+E16 is E15 with each obstruction starting two M6 pitches (0.128 um) from the spine's centre, so that no signal
+track fits between the spine and the obstruction. It ran the same stages from R14's clock-tree database in the same
+copy, alone on the machine but for its own checks (19:59 to 21:08 UTC).
+
+- Sign-off's routing check on E16's routed and filled database (``5_3_fillcell.odb``, before the ECO stage, as
+  ``final.odb`` of a layout folder; ``signoff run ... --only routing -j 8``): ``PASS routing 5 of 5 items
+  passed``. The final database's routing was not checked.
+- Coupling on the trunk's east spans in the final extraction: 0.11 fF at most. The ew span's capacitance to
+  ground, though, reads 31.0 fF (R14: 23.6 fF beside its 4.2 fF of coupling); why was not read.
+- Flow's final report: setup +42.2 ps, tile clock pins at SS 308.0 to 315.0 ps. Own checks: the spread reads
+  45.2 ps at SS (fails by 0.2 ps) and 28.1 ps at FF; lanes 10 and 11 come 6.6 ps after lanes 12 to 15, as in R14.
+
+So the keep-out that passes sign-off's routing check does not close the spread, and the script is not on main.
+The extra ground capacitance of the ew span is the next thing to read.
 
 Hand-off
 --------
