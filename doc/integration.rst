@@ -185,7 +185,7 @@ The register ring joins the 32 blocks of the die in one loop with the ring contr
 
 The blocks need no identifier pins. Every block decrements the hop count of every header that it forwards, modulo 32, and takes a frame that arrives with hop count 0. The controller therefore sends hop count 0 to reach the first block after it, 1 for the second, and so on. A taken frame leaves with hop count 31, which no other block of a 32-block ring sees as 0.
 
-A frame is four beats in consecutive ``ring_clk`` cycles, a header marked by ``ring_in_first``, an address and two data words. Each block forwards every beat exactly two ``ring_clk`` cycles after it arrived, so each block sees a frame two ``ring_clk`` cycles after the block before it, and the 32 blocks of the ring add 64 cycles to its round trip. Accesses to one block whose headers are at least 16 ``ring_clk`` cycles apart never come back busy, except a ``RING_FLAGS`` write behind an access that a core reset cuts. The interface specification gives the frame and its status in sections Beats and frames and Status of a taken frame, the access spacing in section Spacing, and in section Write lost the writes that a core reset can cut and the write-lost flag that every ring reset sets, power-up included.
+A frame is four beats in consecutive ``ring_clk`` cycles, a header marked by ``ring_in_first``, an address and two data words. Each block forwards every beat exactly two ``ring_clk`` cycles after it arrived, so each block sees a frame two ``ring_clk`` cycles after the block before it, and the 32 blocks of the ring add 64 cycles to its round trip. Accesses to one block whose headers are at least 16 ``ring_clk`` cycles apart never come back busy. The interface specification gives the frame and its status in sections Beats and frames and Status of a taken frame, the access spacing in section Spacing, and in section Write lost the writes that a core reset can cut and the write-lost flag that every ring reset sets, power-up included.
 
 Power
 -----

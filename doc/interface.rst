@@ -227,7 +227,7 @@ Ring-domain register accesses (``RING_FLAGS``) never use the crossing: a write t
 Spacing
 ~~~~~~~
 
-One access to a core register occupies the crossing for at most 14 ``ring_clk`` cycles from its header's arrival, and a commit that waits behind a running commit for at most 16. Accesses to one block whose headers are at least 16 ``ring_clk`` cycles apart (four frames) never come back busy. The exception is a write to ``RING_FLAGS`` behind an access that a core reset cuts, which stays busy until the ring side sees the reset (see Write lost). Frames to other blocks may fill the gap. A read return sent 16 or more cycles after its read request never comes back busy.
+One access to a core register occupies the crossing for at most 14 ``ring_clk`` cycles from its header's arrival, and a commit that waits behind a running commit for at most 16. Accesses to one block whose headers are at least 16 ``ring_clk`` cycles apart (four frames) never come back busy. Frames to other blocks may fill the gap. A read return sent 16 or more cycles after its read request never comes back busy.
 
 Write lost
 ~~~~~~~~~~
