@@ -4,6 +4,10 @@
 # buffers, and overshoots. The port registers behind such a chain then reach past the window around the mean
 # arrival of the port registers that the tile's budgets count from. This step shortens each chain whose port
 # registers arrive late on average, by the number of its buffers that the excess is worth, and never lengthens one.
+# The tree builder also hangs clock gates of port registers behind delay buffers that serve other gates too, such
+# as the heads of the first FFE stage and of the prefix's third stage. Such a buffer stays, and a gate whose port
+# registers arrive more than 20 ps late on average moves from the buffer's output to its input, when that brings
+# them nearer the mean. The specification (section Clocking) aims at 15 ps about the mean.
 
 # Mid arrival of a clock pin
 proc port_balance_arrival {pin} {
@@ -142,3 +146,69 @@ if {[llength $removed] > 0} {
 } else {
   puts "Port balance: no chain to shorten"
 }
+
+# Move late clock gates ahead of their delay buffer
+# The arrivals are measured again after the chains above were shortened. A gate counts when its clock input is
+# driven by a tree delay buffer and port registers lie below it, through leaf buffers and further gates.
+set total 0.0
+set gate_arrivals {}
+set gate_buffer {}
+foreach name [dict keys $port_registers] {
+  set arrival [port_balance_arrival [sta::find_pin $name/CLK]]
+  if {$arrival eq ""} {
+    utl::error FLW 913 "Port balance: $name has no clock arrival after the chains were shortened."
+  }
+  set total [expr {$total + $arrival}]
+  set below [$block findInst $name]
+  set net [[$below findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set driver_master [[$driver getMaster] getName]
+    if {[string match delaybuf_* [$driver getName]]} {
+      if {[string match ICG* [[$below getMaster] getName]]} {
+        dict lappend gate_arrivals [$below getName] $arrival
+        dict set gate_buffer [$below getName] [$driver getName]
+      }
+      break
+    }
+    if {[string match ICG* $driver_master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $driver_master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+    set below $driver
+  }
+}
+set mean [expr {$total / [dict size $port_registers]}]
+puts [format "Port balance: mean arrival %.1f ps after the chains were shortened" $mean]
+set moved 0
+dict for {gate arrivals} $gate_arrivals {
+  set buffer [$block findInst [dict get $gate_buffer $gate]]
+  set excess [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  set step [expr {[port_balance_arrival [sta::find_pin [$buffer getName]/Y]] \
+    - [port_balance_arrival [sta::find_pin [$buffer getName]/A]]}]
+  set move [expr {$excess > 20.0 && abs($excess - $step) < $excess}]
+  puts [format "Port balance: gate %s, %d port registers at %+.1f ps, behind %s of %.1f ps%s" $gate \
+    [llength $arrivals] $excess [$buffer getName] $step [expr {$move ? ", moved ahead of it" : ""}]]
+  if {$move} {
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set input_net [[$buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $input_net
+    incr moved
+  }
+}
+if {$moved > 0} {
+  estimate_parasitics -placement
+}
+puts "Port balance: $moved clock gates moved ahead of their delay buffer"
