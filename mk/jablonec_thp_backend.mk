@@ -18,10 +18,10 @@ TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG)
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG)
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
   $(TOP_BACKEND_HOOKS)/eco.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc \
-  constraints/jablonec_thp_views.sdc
+  constraints/jablonec_thp_views.sdc constraints/jablonec_thp_eco.sdc
 TOP_VT_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) flow/scripts/vt_extract.tcl \
   flow/scripts/vt_swap.tcl constraints/jablonec_thp_func.sdc constraints/jablonec_thp_flow.sdc \
-  constraints/jablonec_thp_views.sdc
+  constraints/jablonec_thp_views.sdc constraints/jablonec_thp_eco.sdc
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TOP_BACKEND_CONFIG) \
   $(TOP_BACKEND_HOOKS)/final_timing.tcl $(TOP_BACKEND_HOOKS)/clock_arrivals.tcl flow/jablonec_thp/layer_rc.tcl \
   scripts/layout_picture.py $(wildcard $(TOP_TILE_GDS))
@@ -76,7 +76,7 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.hash
 # reads: extraction in a session of its own (vt_extract.tcl), then the repair and, only where something was
 # repaired, a new detailed route (eco.tcl).
 TOP_ECO_FILES = VT_INPUT=5_3_fillcell.odb VT_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef \
-  ECO_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef ECO_SDC=$(CURDIR)/constraints/jablonec_thp_flow.sdc
+  ECO_SPEF=$(TOP_RESULTS)/5_4_eco_before.spef ECO_SDC=$(CURDIR)/constraints/jablonec_thp_eco.sdc
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.hash
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_before.spef
 	$(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract $(TOP_ECO_FILES)
@@ -89,7 +89,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.hash
 # into the database that the final stage reads, as the tile's Vt stage does. The top's clock tree is SLVT already.
 TOP_VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=10 VT_MAX_SWAPS=400 VT_CLOCK_TREE=0 VT_CLOCK_GATE_FLAVOR=L
 TOP_VT_FILES = VT_INPUT=5_4_eco.odb VT_SPEF=$(TOP_RESULTS)/5_5_vt_before.spef VT_OUTPUT=$(TOP_RESULTS)/5_5_vt.odb \
-  VT_REPORT=$(TOP_REPORTS)/5_5_vt_swaps.txt VT_SDC=$(CURDIR)/constraints/jablonec_thp_flow.sdc
+  VT_REPORT=$(TOP_REPORTS)/5_5_vt_swaps.txt VT_SDC=$(CURDIR)/constraints/jablonec_thp_eco.sdc
 $(TOP_BUILD)/vt.done: $(TOP_BUILD)/vt.hash
 	rm -f $(TOP_RESULTS)/5_5_vt.odb $(TOP_RESULTS)/5_5_vt_before.spef
 	$(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_extract.tcl RUN_LOG_NAME_STEM=5_5_vt_extract $(TOP_VT_FILES)
