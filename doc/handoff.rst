@@ -40,7 +40,7 @@ Views
 
 Each view has its own stamp, so a second ``make handoff`` redoes only the views whose inputs changed, and always runs the check. The timing models and the constraints read the analysis views (``build/analysis/views/routed``). ``make analysis-views`` records the hashes of the databases it read, and the hand-off writes the analysis views again when those differ from the judged databases.
 
-Main's build of record is runs R14 and T11 (commit 9007347), which is not a release. The release 1.0 views are those of R13's build (commit 72c7a49, tag ``v1.0``), made by the same scripts. On R14's build, ``make handoff`` took 23 minutes on two threads, beside the end of that build's ``make signoff`` (the top's sign-off run and flat timing), with the analysis views that ``make signoff`` wrote, and its check passed all 13 parts. On R13's build it took 27 minutes in the same way. On the build of runs R11 and T9, ``make handoff`` took 34.4 minutes on two threads from an empty ``build/handoff/``, with the analysis views written again (about 2 minutes, both extractions and the flat join). With the analysis views of the same databases reused, as after ``make signoff``, an earlier run took 32.5 minutes. A second ``make handoff`` with nothing changed runs only the check (3.0 minutes). Other sessions loaded the machine during these runs. On R11's build the views took:
+The figures below come from the build of runs R14 and T11 (commit 9007347), which is not a release; main's later run R15 (commit 027e329) has its own build, on which ``make handoff`` has not run. The release 1.0 views are those of R13's build (commit 72c7a49, tag ``v1.0``), made by the same scripts. On R14's build, ``make handoff`` took 23 minutes on two threads, beside the end of that build's ``make signoff`` (the top's sign-off run and flat timing), with the analysis views that ``make signoff`` wrote, and its check passed all 13 parts. On R13's build it took 27 minutes in the same way. On the build of runs R11 and T9, ``make handoff`` took 34.4 minutes on two threads from an empty ``build/handoff/``, with the analysis views written again (about 2 minutes, both extractions and the flat join). With the analysis views of the same databases reused, as after ``make signoff``, an earlier run took 32.5 minutes. A second ``make handoff`` with nothing changed runs only the check (3.0 minutes). Other sessions loaded the machine during these runs. On R11's build the views took:
 
 .. list-table::
    :header-rows: 1

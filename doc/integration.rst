@@ -7,7 +7,7 @@ JABLONEC-THP is the transmit precoder hard macro of one 16-lane transmitter row,
    :start-after: .. begin [source]
    :end-before: .. end [source]
 
-Run R14 is ``make signoff`` of commit 9007347, and T11 is its tile, built again from the same inputs by the same flow. R14 is main's build of record, and its design differs from release 1.0's only in the ring node (the interface specification, section Write lost). Both levels read ``SIGNOFF PASS`` at the ordinary bars, and every project check passed but one: the farthest of the tiles' port registers lies 45.7 ps from their mean at SS, against 45 ps (see Port budgets). Main's design is therefore not signed off, and R14 is not a release. Release 1.0 is R13's build of commit 72c7a49 (tag ``v1.0``), which passed every check at the release bars, and the release's views come from that build. The tables are written by ``scripts/integration_tables.py`` from R14's reports (see What was run).
+Run R14 is ``make signoff`` of commit 9007347, and T11 is its tile, built again from the same inputs by the same flow. These notes and their tables describe R14's build. Main's later run R15 (commit 027e329) rebuilt the tile with a changed clock-tree stage and closes R14's port-register miss, but misses hold at FF in flat timing on two inputs that end at the top's own registers; the README gives its figures. R14's design differs from release 1.0's only in the ring node (the interface specification, section Write lost). Both levels read ``SIGNOFF PASS`` at the ordinary bars, and every project check passed but one: the farthest of the tiles' port registers lies 45.7 ps from their mean at SS, against 45 ps (see Port budgets). Main's design is therefore not signed off, and R14 is not a release. Release 1.0 is R13's build of commit 72c7a49 (tag ``v1.0``), which passed every check at the release bars, and the release's views come from that build. The tables are written by ``scripts/integration_tables.py`` from R14's reports (see What was run).
 
 Hand-off views
 --------------
