@@ -40,7 +40,7 @@ Views
 
 Each view has its own stamp, so a second ``make handoff`` redoes only the views whose inputs changed, and always runs the check. The timing models and the constraints read the analysis views (``build/analysis/views/routed``). ``make analysis-views`` records the hashes of the databases it read, and the hand-off writes the analysis views again when those differ from the judged databases.
 
-The figures below come from the build of runs R14 and T11 (commit 9007347), which is not a release; main's later run R15 (commit 027e329) has its own build, on which ``make handoff`` has not run. The release 1.0 views are those of R13's build (commit 72c7a49, tag ``v1.0``), made by the same scripts. On R14's build, ``make handoff`` took 23 minutes on two threads, beside the end of that build's ``make signoff`` (the top's sign-off run and flat timing), with the analysis views that ``make signoff`` wrote, and its check passed all 13 parts. On R13's build it took 27 minutes in the same way. On the build of runs R11 and T9, ``make handoff`` took 34.4 minutes on two threads from an empty ``build/handoff/``, with the analysis views written again (about 2 minutes, both extractions and the flat join). With the analysis views of the same databases reused, as after ``make signoff``, an earlier run took 32.5 minutes. A second ``make handoff`` with nothing changed runs only the check (3.0 minutes). Other sessions loaded the machine during these runs. On R11's build the views took:
+The figures below come from the build of run R16 (commit fb898b9, the tile of run R15), which is not a release. The release 1.0 views are those of R13's build (commit 72c7a49, tag ``v1.0``), made by the same scripts. On R16's build, ``make handoff`` took 21 minutes on two threads (02:38 to 02:59 UTC), beside R16's tile sign-off run, power report and flat timing, with the analysis views that ``make signoff`` wrote, and its check passed all 13 parts. On R14's build it took 23 minutes in the same way. On R13's build it took 27 minutes in the same way. On the build of runs R11 and T9, ``make handoff`` took 34.4 minutes on two threads from an empty ``build/handoff/``, with the analysis views written again (about 2 minutes, both extractions and the flat join). With the analysis views of the same databases reused, as after ``make signoff``, an earlier run took 32.5 minutes. A second ``make handoff`` with nothing changed runs only the check (3.0 minutes). Other sessions loaded the machine during these runs. On R11's build the views took:
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Timing models
 Each model is written in a session that reads only its corner's cells, because with several corners loaded the fast model gets the slow clock-to-output delays. The session reads the functional mode's hand-off constraints without ``set_driving_cell``, which ``write_timing_model`` would count into every arc, and with the clock gates' arcs as flat timing reads them. The model holds:
 
 - a setup and a hold check against ``clk`` or ``ring_clk`` at every input that the functional constraints time, and a clock-to-output arc at every such output, with a delay table on the output load;
-- the insertion of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (``clk`` rising 447.9 to 543.8 ps at SS and 325.0 to 384.7 ps at FF on R14, without derates), over every clock pin that OpenSTA counts as a register's, the SRAMs' among them;
+- the insertion of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (``clk`` rising 448.0 to 540.0 ps at SS and 325.2 to 396.9 ps at FF on R16, without derates; R14: 447.9 to 543.8 and 325.0 to 384.7 ps), over every clock pin that OpenSTA counts as a register's, the SRAMs' among them;
 - a header comment with the corner, how the model was made, the mean register arrival that the port budgets count from, and the SRAMs.
 
 Every arc counts from the clock pin and holds the block's insertion, so time the model with propagated clocks. OpenSTA takes the insertion out of the arcs of a model read with ideal clocks.
@@ -93,19 +93,19 @@ What a Liberty model can't express, and you must allow for at the top level:
 - The spread of the registers behind one port. A check arc holds the worst register, and a clock-to-output arc the latest (the slow side) at its corner only, so the FF model's clock-to-output is its latest FF path, not its earliest.
 - The shift mode. The models hold the functional mode, in which ``scan_en`` is held at 0 and has no arc. The scan inputs and the resets appear as setup arcs against ``clk``, which do not carry the bound's ``-ignore_clock_latency``.
 
-On R14 the SS model times ``pcs_valid`` with at least 130.2 ps of setup slack (``pcs_valid[13]``) and flat timing reads +74.0 ps on that bus; the difference has the two causes that R11 showed in full. On R11 the SS model times ``pcs_valid[10]`` against its 361 ps budget with 92.6 ps of setup slack, where flat timing of the same layout reads -0.5 ps on the same port. About 40 ps of the difference is the 5% derate that the model leaves out (the flat path's 382 ps of data and 447 ps of capture clock). The other 54 ps is where the budget counts from. Flat timing counts a late input delay from its reference register's late arrival, 557.9 ps at SS, while the check counts it from the mean arrival of the top's registers, 503.9 ps. Use the models for the block's place in the top's timing, and take port-budget slack from flat timing and sign-off.
+On R16 the SS model times ``pcs_valid`` with at least 130.4 ps of setup slack (``pcs_valid[13]``) and flat timing reads +76.4 ps on that bus (R15's flat timing, the same layout up to the top's ECO stage); the difference has the two causes that R11 showed in full. On R11 the SS model times ``pcs_valid[10]`` against its 361 ps budget with 92.6 ps of setup slack, where flat timing of the same layout reads -0.5 ps on the same port. About 40 ps of the difference is the 5% derate that the model leaves out (the flat path's 382 ps of data and 447 ps of capture clock). The other 54 ps is where the budget counts from. Flat timing counts a late input delay from its reference register's late arrival, 557.9 ps at SS, while the check counts it from the mean arrival of the top's registers, 503.9 ps. Use the models for the block's place in the top's timing, and take port-budget slack from flat timing and sign-off.
 
-The SRAMs' Liberty is one typical view, which the models read at both corners. No port arc passes through an SRAM on R13 or R14 (the session traces each input's fan-out and each output's fan-in), and the header says so. The SRAMs' clock pins count among the clock tree paths' pins with their typical pin loads, so the insertion figures rest on that view to that extent. Which pin sets each extreme was not looked at.
+The SRAMs' Liberty is one typical view, which the models read at both corners. No port arc passes through an SRAM on R13, R14 or R16 (the session traces each input's fan-out and each output's fan-in), and the header says so. The SRAMs' clock pins count among the clock tree paths' pins with their typical pin loads, so the insertion figures rest on that view to that extent. Which pin sets each extreme was not looked at.
 
 Constraints
 -----------
 
-The committed constraints count port budgets from ``at_mean_arrival``, a procedure of the sign-off tool that names the register nearest the mean clock arrival. The hand-off constraints name that register instead, so that they read in any timer. ``scripts/handoff_sdc.tcl`` reads the routed top as sign-off does (the tiles by their views, the parasitics at SS and FF) and replaces each call by the words that it returned. The header of each file gives the registers and the mean arrivals. On R14 both modes count ``clk`` from ``u_crossing.crossing_core.response_data[54]$_DFFE_PP_/CLK`` (mean 517.2 ps at SS and 369.6 ps at FF) and ``ring_clk`` from ``u_crossing.ring_node.request_address[1]$_DFFE_PP_/CLK`` (75.8 and 47.5 ps). The release 1.0 constraints (R13) name ``u_message.cfg_word[45]$_SDFF_PN0_/CLK`` (504.6 and 360.9 ps) and ``u_crossing.ring_node.result_data[33]$_DFFE_PP_/CLK`` (75.9 and 47.3 ps), so take the registers from the header of the files you receive. Sign-off reads one corner a session and takes the register nearest that corner's mean, which can be another one. The hand-off constraints keep the functional and shift constraints as committed otherwise, with their clocks, uncertainties, derates, case analysis, port budgets, driving cell, load and exceptions, and none of the flow's allowances (the flow's own constraints and the tile-view allowance are not part of the hand-off).
+The committed constraints count port budgets from ``at_mean_arrival``, a procedure of the sign-off tool that names the register nearest the mean clock arrival. The hand-off constraints name that register instead, so that they read in any timer. ``scripts/handoff_sdc.tcl`` reads the routed top as sign-off does (the tiles by their views, the parasitics at SS and FF) and replaces each call by the words that it returned. The header of each file gives the registers and the mean arrivals. On R16 both modes count ``clk`` from ``u_loader.message_word[54]$_DFF_P_/CLK`` (mean 518.0 ps at SS and 369.8 ps at FF) and ``ring_clk`` from ``u_crossing.ring_node.result_data[15]$_DFFE_PP_/CLK`` (75.5 and 47.3 ps); R14's named ``u_crossing.crossing_core.response_data[54]$_DFFE_PP_/CLK`` (517.2 and 369.6 ps) and ``u_crossing.ring_node.request_address[1]$_DFFE_PP_/CLK`` (75.8 and 47.5 ps). The release 1.0 constraints (R13) name ``u_message.cfg_word[45]$_SDFF_PN0_/CLK`` (504.6 and 360.9 ps) and ``u_crossing.ring_node.result_data[33]$_DFFE_PP_/CLK`` (75.9 and 47.3 ps), so take the registers from the header of the files you receive. Sign-off reads one corner a session and takes the register nearest that corner's mean, which can be another one. The hand-off constraints keep the functional and shift constraints as committed otherwise, with their clocks, uncertainties, derates, case analysis, port budgets, driving cell, load and exceptions, and none of the flow's allowances (the flow's own constraints and the tile-view allowance are not part of the hand-off).
 
 Abstract
 --------
 
-The abstract's pins on R14 lie as follows, as on R13 (the check matched all 12,413 signal pins of R14 in layer and shape).
+The abstract's pins on R16 lie as follows, as on R13 and R14 (the check matched all 12,413 signal pins of R16 in layer and shape).
 
 .. list-table::
    :header-rows: 1
@@ -153,4 +153,4 @@ What is open
 - The GDS's SRAM cells ``fakeram7_128x64`` and ``fakeram_256x64`` are empty, because the kit ships no layout for its SRAMs. You must merge the SRAMs' layout before tape-out.
 - The timing models leave out on-chip variation and clock uncertainty, and the shift mode has no model (see Timing models).
 - The abstract has no antenna figures, since ``write_abstract_lef`` writes none.
-- R14's build misses the specification's port-register spread at SS (45.7 ps against 45, at lane 11), so its views come from a build that is not signed off (JABLONEC-THP integration notes, section Port budgets). The release 1.0 views come from R13's build, which read 42.9 ps.
+- R16's build is signed off at the ordinary bars but is not a release, so its views are not a release's; the release 1.0 views come from R13's build.

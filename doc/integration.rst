@@ -7,7 +7,7 @@ JABLONEC-THP is the transmit precoder hard macro of one 16-lane transmitter row,
    :start-after: .. begin [source]
    :end-before: .. end [source]
 
-Run R14 is ``make signoff`` of commit 9007347, and T11 is its tile, built again from the same inputs by the same flow. These notes and their tables describe R14's build. Main's later run R15 (commit 027e329) rebuilt the tile with a changed clock-tree stage and closes R14's port-register miss, but misses hold at FF in flat timing on two inputs that end at the top's own registers; the README gives its figures. R14's design differs from release 1.0's only in the ring node (the interface specification, section Write lost). Both levels read ``SIGNOFF PASS`` at the ordinary bars, and every project check passed but one: the farthest of the tiles' port registers lies 45.7 ps from their mean at SS, against 45 ps (see Port budgets). Main's design is therefore not signed off, and R14 is not a release. Release 1.0 is R13's build of commit 72c7a49 (tag ``v1.0``), which passed every check at the release bars, and the release's views come from that build. The tables are written by ``scripts/integration_tables.py`` from R14's reports (see What was run).
+Run R16 is ``make signoff`` of commit fb898b9 on the build of run R15 (commit 027e329), continued from the top's ECO stage; its tile is R15's, built from synthesis by that commit's tile flow. R16 is main's build of record. Its design differs from release 1.0's in the ring node (the interface specification, section Write lost), and its layout in the tile's clock tree and the top's hold repair. Both levels read ``SIGNOFF PASS`` at the ordinary bars, every project check passed, and ``signoff/pending`` is empty, so main's design is signed off; R16 is not a release, since it ran with ``--record`` on a build that R15 had begun. Release 1.0 is R13's build of commit 72c7a49 (tag ``v1.0``), which passed every check at the release bars, and the release's views come from that build. The tables are written by ``scripts/integration_tables.py`` from R16's reports (see What was run).
 
 Hand-off views
 --------------
@@ -91,7 +91,7 @@ Flat timing times the whole block at once, with each tile copy's own netlist and
    :start-after: .. begin [insertion]
    :end-before: .. end [insertion]
 
-The specification's limits are 595 ps of insertion and 100 ps of skew over every register of the block, in every mode. In R14 lanes 10 and 11 arrive last, about 7 ps after lanes 12 to 15, because the router put signal wires beside the trunk's spans to them (see Port budgets).
+The specification's limits are 595 ps of insertion and 100 ps of skew over every register of the block, in every mode. In R16 lanes 10 and 11 arrive last, about 5 ps after lanes 12 to 15 (R14: 6.5 ps, where the router had put signal wires beside the trunk's spans to them; R16's cause was not read).
 
 .. include:: integration_tables.rst
    :start-after: .. begin [flat]
@@ -156,7 +156,7 @@ The port registers of all tiles must lie within 45 ps (5% of the period) of thei
    :start-after: .. begin [port_spread]
    :end-before: .. end [port_spread]
 
-R14 misses this limit at SS by 0.7 ps: lane 11's first ``pcs_data`` register lies 45.7 ps after the mean of 491.2 ps. The router put repeater nets of long wires along the row on the M6 tracks beside the trunk's spans to lanes 8 to 11 and to lanes 10 and 11 (4.2 and 1.9 fF of coupling), so the clock pins of lanes 10 and 11 come 6.5 ps after those of lanes 12 to 15. The miss stands in ``signoff/pending`` (see What was run). R13, the release build, read 42.9 ps.
+R16 reads 22.7 ps at SS, at lane 12's first FFE stage, whose group 6 head registers come early. R14 missed the limit at 45.7 ps, 40.9 ps of it inside the tile, where the tree builder had hung the clock gates of the late head groups behind a shared delay buffer; the tile's clock-tree stage now moves such gates ahead of the buffer (the specification, section Clocking).
 
 Resets
 ------
@@ -234,7 +234,7 @@ The gated-flop share is counted on the routed netlists. A flop counts as gated w
 What was run
 ------------
 
-``make handoff`` ran on R14's build (23 minutes), as on R13's build for the release, and its own check passed all 13 parts on both: it reads every view back, the LEF pins against the routed database, each Liberty in OpenSTA timing every budgeted port against its budget, the GDS top cell and outline, the parasitics and the netlists with the constraints. The check does not compare the views' figures with these notes. Every figure here comes from the routed databases and from the reports that ``make signoff`` wrote on the same build.
+``make handoff`` ran on R16's build (21 minutes), as on R13's build for the release, and its own check passed all 13 parts on both: it reads every view back, the LEF pins against the routed database, each Liberty in OpenSTA timing every budgeted port against its budget, the GDS top cell and outline, the parasitics and the netlists with the constraints. The check does not compare the views' figures with these notes. Every figure here comes from the routed databases and from the reports that ``make signoff`` wrote on the same build.
 
 .. include:: integration_tables.rst
    :start-after: .. begin [verdicts]
@@ -254,8 +254,8 @@ What stands in ``signoff/pending``, each with its figure:
 
 The README, section Open items, lists the known weaknesses. These concern you most:
 
-- Flat timing counts the port budgets from the whole block's reference register, and sign-off of the top counts them from the top's own registers, so the two read different slacks on the same port. In R14 flat timing reads ``pcs_valid`` at +74.0 ps of setup at SS and +18.3 ps of hold at FF, and ``lane_enable`` hold at +5.8 ps at FF, the narrowest input.
-- The clock insertion has 12.8 ps to spare at SS (582.2 ps against 595), and routing beside the trunk or a tile whose tree is rebuilt can move it. In R14 the wires beside the trunk put lanes 10 and 11 last, which also makes the port-register spread miss (see Port budgets). T11's tree puts 356 registers up to 30 ps after the rest of its tree (the run record Top around tile T11, section The clock insertion miss).
+- Flat timing counts the port budgets from the whole block's reference register, and sign-off of the top counts them from the top's own registers, so the two read different slacks on the same port: about 15 ps less hold flat on inputs that end at the top's registers. The top's ECO stage allows 20 ps for it. In R16 flat timing reads ``pcs_valid`` at +76.5 ps of setup at SS and +20.8 ps of hold at FF, ``lane_enable`` hold at +16.2 ps, and in shift mode ``scan_in[8]`` hold at +1.9 ps at FF, the narrowest input.
+- The clock insertion has 16.8 ps to spare at SS (578.2 ps against 595), and routing beside the trunk or a tile whose tree is rebuilt can move it. In R16 lanes 10 and 11 arrive last (see Clocks). The tile's tree builder balances its two levels of clock gates coarsely: R15's tile spans 171.3 to 241.4 ps from its clock pin at SS.
 - The IR drop at full load has not been computed (see Power).
 - The SRAMs' timing and power rest on their typical-only Liberty, so every figure that involves them is an estimate.
 - The timing models leave out the on-chip variation derate and clock uncertainty, and the shift mode has no model (JABLONEC-THP hand-off views, section Timing models).

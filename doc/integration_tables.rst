@@ -1,12 +1,12 @@
-.. Written by scripts/integration_tables.py from the reports of run R14 (top) and T11 (tile)
-.. (flow of commit 9007347). Do not edit: run the script again on the build.
+.. Written by scripts/integration_tables.py from the reports of run R16 (top) and R15 (tile)
+.. (flow of commit fb898b9). Do not edit: run the script again on the build.
 
 JABLONEC-THP integration figures
 ================================
 
 .. begin [source]
 
-The figures in these tables come from run R14 (top) and T11 (tile), built from commit 9007347.
+The figures in these tables come from run R16 (top) and R15 (tile), built from commit fb898b9.
 
 .. end [source]
 
@@ -27,15 +27,15 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
      - 27 of 34
      - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); levels n/a (no macro is a hardened block with a gds and no netlist); macros n/a (the layout holds no macro); rebuilt n/a (no [[rebuilt]] view is listed); record n/a (22 figures were written to runs/signoff.csv, not compared)
      - none
-     - 17.0
-     - 12.6
+     - 19.6
+     - 13.5
    * - ``jablonec_thp``
      - ``SIGNOFF PASS``
      - 29 of 34
      - antenna n/a (the kit has no antenna rules); faults n/a (no [[fault]] is listed for this run); frozen n/a (the configuration freezes nothing); rebuilt n/a (no [[rebuilt]] view is listed); record n/a (23 figures were written to runs/signoff.csv, not compared)
      - none
-     - 53.3
-     - 9.3
+     - 65.7
+     - 9.4
 
 .. end [signoff]
 
@@ -53,7 +53,7 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
    * - ``make own-checks-lane_tile``
      - PASS
    * - ``make own-checks-jablonec_thp``
-     - FAIL
+     - PASS
    * - ``make scan-shift-lane_tile``
      - PASS
    * - ``make scan-shift-jablonec_thp``
@@ -67,14 +67,7 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
 
 .. begin [misses]
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Key
-     - Figure and cause
-   * - ``port_register_spread``
-     - fails on R14 (top around tile T11, commit 9007347): at SS the farthest port register of the tiles lies 45.7 ps from their mean of 491.2 ps (limit 45), lane 11's first pcs_data register behind the late one of T11's four tree delay buffers; FF reads 29.0 ps, R13 read 42.9 ps at SS. Cause: the router put repeater nets of the long wires along the row on the M6 tracks beside the trunk (net13644 and net13650 at y 80.272 um beside the ew span at 80.080 um, 4.2 fF of coupling, and net13643 beside the ewe span, 1.9 fF), while the trunk's other spans have none, so the clock pins of lanes 10 and 11 come 6.5 ps after those of lanes 12 to 15 and lanes 8 and 9 3.5 ps; the trunk's drawn spans have no keep-out on the tracks beside them; experiment E15, the same flow with M6 obstructions beside the trunk's spines, reads 42.8 ps at SS from R14's clock-tree database, but sign-off's routing check flags its obstructions (50 M6 spacing markers); experiment E16, with the obstructions two M6 pitches off each spine's centre, passes that routing check but reads 45.2 ps, since the ew span's capacitance to ground rose to 31.0 fF; neither is in the flow
+No miss stands: ``signoff/pending`` has no row.
 
 .. end [misses]
 
@@ -94,7 +87,7 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
    * - ``lane_tile``
      - VDD
      - 0.24
-     - 1.67
+     - 1.68
      - at most 1%
      - ``clkbuf_2_0_0_lane_clk`` at (36.234, 39.15)
      - 10.2 mW at 0.7 V
@@ -102,7 +95,7 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
    * - ``lane_tile``
      - VSS
      - 0.25
-     - 1.76
+     - 1.77
      - at most 1%
      - ``clkbuf_2_0_0_lane_clk`` at (36.234, 39.42)
      - 10.2 mW at 0.7 V
@@ -113,15 +106,15 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
      - 10.2
      - at most 2%
      - ``u_loader.u_sram.u_macro`` at (1080.51, 57.12)
-     - 192.0 mW at 0.7 V
+     - 191.0 mW at 0.7 V
      - PASS
    * - ``jablonec_thp``
      - VSS
      - 1.41
-     - 9.87
+     - 9.88
      - at most 2%
      - ``u_loader.u_sram.u_macro`` at (1080.51, 56.736)
-     - 192.0 mW at 0.7 V
+     - 191.0 mW at 0.7 V
      - PASS
    * - both levels added
      - VDD
@@ -153,90 +146,90 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
      - FF, func (ps)
      - FF, shift (ps)
    * - lane 0
-     - 503.0 to 576.2
-     - 503.0 to 576.2
-     - 362.0 to 403.6
-     - 362.0 to 403.6
+     - 503.5 to 573.7
+     - 503.5 to 573.7
+     - 362.4 to 403.7
+     - 362.4 to 403.7
    * - lane 1
-     - 503.1 to 576.2
-     - 503.1 to 576.2
-     - 362.0 to 403.6
-     - 362.0 to 403.6
+     - 503.6 to 573.8
+     - 503.6 to 573.8
+     - 362.5 to 403.8
+     - 362.5 to 403.8
    * - lane 2
-     - 503.5 to 576.7
-     - 503.5 to 576.7
-     - 362.6 to 404.2
-     - 362.6 to 404.2
+     - 504.0 to 574.2
+     - 504.0 to 574.2
+     - 363.1 to 404.3
+     - 363.1 to 404.3
    * - lane 3
-     - 503.5 to 576.6
-     - 503.5 to 576.6
-     - 362.6 to 404.2
-     - 362.6 to 404.2
+     - 504.0 to 574.1
+     - 504.0 to 574.1
+     - 363.0 to 404.3
+     - 363.0 to 404.3
    * - lane 4
-     - 502.5 to 575.6
-     - 502.5 to 575.6
-     - 361.6 to 403.2
-     - 361.6 to 403.2
+     - 502.5 to 572.7
+     - 502.5 to 572.7
+     - 361.7 to 402.9
+     - 361.7 to 402.9
    * - lane 5
-     - 502.5 to 575.7
-     - 502.5 to 575.7
-     - 361.7 to 403.3
-     - 361.7 to 403.3
+     - 502.3 to 572.5
+     - 502.3 to 572.5
+     - 361.4 to 402.7
+     - 361.4 to 402.7
    * - lane 6
-     - 502.7 to 575.8
-     - 502.7 to 575.8
-     - 361.8 to 403.4
-     - 361.8 to 403.4
+     - 503.2 to 573.4
+     - 503.2 to 573.4
+     - 362.3 to 403.6
+     - 362.3 to 403.6
    * - lane 7
-     - 502.3 to 575.5
-     - 502.3 to 575.5
-     - 361.5 to 403.1
-     - 361.5 to 403.1
+     - 502.7 to 572.9
+     - 502.7 to 572.9
+     - 361.8 to 403.1
+     - 361.8 to 403.1
    * - lane 8
-     - 505.6 to 578.8
-     - 505.6 to 578.8
-     - 364.6 to 406.2
-     - 364.6 to 406.2
+     - 505.6 to 575.8
+     - 505.6 to 575.8
+     - 364.6 to 405.9
+     - 364.6 to 405.9
    * - lane 9
-     - 505.5 to 578.6
-     - 505.5 to 578.6
-     - 364.5 to 406.1
-     - 364.5 to 406.1
+     - 505.4 to 575.6
+     - 505.4 to 575.6
+     - 364.4 to 405.6
+     - 364.4 to 405.6
    * - lane 10
-     - 508.9 to 582.0
-     - 508.9 to 582.0
-     - 367.2 to 408.8
-     - 367.2 to 408.8
+     - 508.1 to 578.2
+     - 508.1 to 578.2
+     - 366.5 to 407.8
+     - 366.5 to 407.8
    * - lane 11
-     - 509.0 to 582.2
-     - 509.0 to 582.2
-     - 367.4 to 409.0
-     - 367.4 to 409.0
+     - 508.0 to 578.2
+     - 508.0 to 578.2
+     - 366.5 to 407.8
+     - 366.5 to 407.8
    * - lane 12
-     - 502.1 to 575.3
-     - 502.1 to 575.3
-     - 361.3 to 402.9
-     - 361.3 to 402.9
+     - 502.4 to 572.6
+     - 502.4 to 572.6
+     - 361.6 to 402.8
+     - 361.6 to 402.8
    * - lane 13
-     - 502.3 to 575.4
-     - 502.3 to 575.4
-     - 361.4 to 403.0
-     - 361.4 to 403.0
+     - 502.5 to 572.7
+     - 502.5 to 572.7
+     - 361.6 to 402.9
+     - 361.6 to 402.9
    * - lane 14
-     - 502.3 to 575.4
-     - 502.3 to 575.4
-     - 361.3 to 402.9
-     - 361.3 to 402.9
+     - 502.5 to 572.7
+     - 502.5 to 572.7
+     - 361.5 to 402.7
+     - 361.5 to 402.7
    * - lane 15
-     - 502.1 to 575.2
-     - 502.1 to 575.2
-     - 361.1 to 402.7
-     - 361.1 to 402.7
+     - 502.3 to 572.5
+     - 502.3 to 572.5
+     - 361.3 to 402.5
+     - 361.3 to 402.5
    * - top's registers and SRAMs
-     - 516.0 to 567.0
-     - 516.0 to 567.0
-     - 378.1 to 406.2
-     - 378.1 to 406.2
+     - 537.6 to 576.9
+     - 537.6 to 576.9
+     - 386.7 to 421.8
+     - 386.7 to 421.8
 
 .. end [insertion]
 
@@ -256,39 +249,39 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
      - Verdict
    * - func
      - SS
-     - 16.9
+     - 19.6
      - 0
-     - 25.3
-     - 502.1 to 582.2
-     - 80.1
-     - 77.4 to 85.5
+     - 27.6
+     - 502.3 to 578.2
+     - 76.0
+     - 76.8 to 85.6
      - PASS
    * - func
      - FF
-     - 233.6
+     - 254.4
      - 0
-     - 5.8
-     - 361.1 to 409.0
-     - 47.9
-     - 47.7 to 53.9
+     - 9.4
+     - 361.3 to 421.8
+     - 60.6
+     - 47.0 to 53.7
      - PASS
    * - shift
      - SS
-     - 699.0
+     - 709.6
      - 0
-     - 25.3
-     - 502.1 to 582.2
-     - 80.1
-     - 77.4 to 85.5
+     - 27.6
+     - 502.3 to 578.2
+     - 76.0
+     - 76.8 to 85.6
      - PASS
    * - shift
      - FF
-     - 797.2
+     - 802.1
      - 0
-     - 5.8
-     - 361.1 to 409.0
-     - 47.9
-     - 47.7 to 53.9
+     - 1.9
+     - 361.3 to 421.8
+     - 60.6
+     - 47.0 to 53.7
      - PASS
 
 .. end [flat]
@@ -308,38 +301,38 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
      - SS
      - ``clk``
      - setup (late arrival)
-     - 536.8
-     - 517.2
+     - 535.5
+     - 518.0
    * - func
      - FF
      - ``clk``
      - hold (early arrival)
-     - 328.9
-     - 369.6
+     - 330.3
+     - 369.8
    * - func
      - SS
      - ``ring_clk``
      - setup (late arrival)
-     - 82.0
-     - 75.8
+     - 82.5
+     - 75.5
    * - shift
      - SS
      - ``clk``
      - setup (late arrival)
-     - 536.8
-     - 517.2
+     - 535.5
+     - 518.0
    * - shift
      - FF
      - ``clk``
      - hold (early arrival)
-     - 328.9
-     - 369.6
+     - 330.3
+     - 369.8
    * - shift
      - SS
      - ``ring_clk``
      - setup (late arrival)
-     - 82.0
-     - 75.8
+     - 82.5
+     - 75.5
 
 .. end [reference]
 
@@ -358,30 +351,30 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
    * - func
      - SS
      - 15728
-     - 491.2
-     - +45.7
-     - lane 11
-     - FAIL
+     - 489.6
+     - -22.7
+     - lane 12
+     - PASS
    * - func
      - FF
      - 15728
-     - 348.2
-     - +29.0
-     - lane 11
+     - 347.6
+     - +13.3
+     - lane 10
      - PASS
    * - shift
      - SS
      - 15728
-     - 491.2
-     - +45.7
-     - lane 11
-     - FAIL
+     - 489.6
+     - -22.7
+     - lane 12
+     - PASS
    * - shift
      - FF
      - 15728
-     - 348.2
-     - +29.0
-     - lane 11
+     - 347.6
+     - +13.3
+     - lane 10
      - PASS
 
 .. end [port_spread]
@@ -402,33 +395,33 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
      - Leakage (mW)
      - SRAMs, apart (mW)
    * - full load (16 lanes)
-     - 375.0
+     - 374.0
      - 100.0%
      -
-     - 359.6
-     - 22.20 to 22.80
-     - 15.3
-     - 53.7
+     - 358.1
+     - 22.11 to 22.71
+     - 15.9
+     - 53.6
      - 1.26
      - 9.3
    * - eight lanes
-     - 196.0
-     - 52.3%
+     - 195.3
+     - 52.2%
      - at most 60%
-     - 185.6
-     - 0.75 to 22.79
-     - 10.5
+     - 184.4
+     - 0.69 to 22.70
+     - 11.0
      - 28.7
      - 1.46
      - 9.3
    * - idle
-     - 17.8
-     - 4.8%
+     - 17.4
+     - 4.6%
      - at most 15%
-     - 12.1
-     - 0.75 to 0.75
-     - 5.8
-     - 3.8
+     - 11.1
+     - 0.69 to 0.69
+     - 6.3
+     - 3.7
      - 1.66
      - 9.3
 
@@ -446,15 +439,15 @@ The figures in these tables come from run R14 (top) and T11 (tile), built from c
    * - full load (16 lanes)
      - 8641.810 to 10447.810
      - 2000
-     - 1883124 of 1883124
+     - 1877810 of 1877810
    * - eight lanes
      - 10456.840 to 12262.840
      - 2000
-     - 1883124 of 1883124
+     - 1877810 of 1877810
    * - idle
      - 12271.870 to 14077.870
      - 2000
-     - 1883124 of 1883124
+     - 1877810 of 1877810
 
 .. end [windows]
 

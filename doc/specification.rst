@@ -143,7 +143,7 @@ Clocking
    * - limit
      - 595 ps
 
-Skew is at most 100 ps over all flops. Port budgets count from the mean clock arrival at the port registers, because the analog row and the PCS balance their clocks to this block. Every minimum port delay is 0, so a port register clocked late needs hold delay on its input. The tile's input and output registers therefore sit at the same tree depth. The tree builder balances ungated registers against the two levels of clock gates with delay buffers, and hangs some port registers' clock gates behind a delay buffer that serves other gates too (the heads of the first FFE stage's groups 1 to 3 and of the prefix's third stage in run R14, about 35 ps after the port registers' mean at SS). After the tree, the tile's flow shortens each chain of delay buffers in front of port registers that arrive more than 20 ps late on average, and moves each such late gate from its delay buffer's output to its input when that brings its port registers nearer the mean. The port registers of all tiles must lie within 45 ps (5% of the period) of their mean arrival at every corner, and the design aims at 15 ps, which keeps hold buffering to about one cell a PCS bit.
+Skew is at most 100 ps over all flops. Port budgets count from the mean clock arrival at the port registers, because the analog row and the PCS balance their clocks to this block. Every minimum port delay is 0, so a port register clocked late needs hold delay on its input. The tile's input and output registers therefore sit at the same tree depth. The tree builder balances ungated registers against the two levels of clock gates with delay buffers, and hangs some port registers' clock gates behind a delay buffer that serves other gates too (the heads of the first FFE stage's groups 1 to 3 and of the prefix's third stage in run R14, about 35 ps after the port registers' mean at SS). After the tree, the tile's flow shortens each chain of delay buffers in front of port registers that arrive more than 20 ps late on average, and moves each such late gate from its delay buffer's output to its input when that brings its port registers nearer the mean. In run R15 the tile's port registers then lie within 21.2 ps of their mean at SS, and the block's within 22.7 ps (run R14: 40.9 and 45.7 ps). The port registers of all tiles must lie within 45 ps (5% of the period) of their mean arrival at every corner, and the design aims at 15 ps, which keeps hold buffering to about one cell a PCS bit.
 
 ``ring_clk`` is a small tree inside the top region. In shift mode both clocks run at 200 MHz with ``scan_en`` high.
 

@@ -403,6 +403,17 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 4,293
      - die 2196.1 x 84.0
      - Runs R15 and R16: the tile's port-register balance and the top's hold allowance
+   * - R16
+     - ``make signoff`` of commit fb898b9 (the ECO and Vt stages repair the hold of inputs that end at the top's registers from 20 ps before the mean) on R15's build, from the top's ECO stage, at the ordinary bars with ``--record``
+     - GDS, ``SIGNOFF PASS`` at both levels (34 checks each), and PASS on every project check: own checks, scan shift, power and flat timing (hold at FF +9.4 ps, +1.9 ps in shift mode on ``scan_in[8]``); ``signoff/pending`` empty
+     - +65.7 (sign-off); +32.7 (flow); +19.6 (flat)
+     - 0
+     - +9.4 (sign-off); +9.4 (flow); +1.9 (flat)
+     - 0
+     - 0
+     - 4,293
+     - die 2196.1 x 84.0
+     - Runs R15 and R16: the tile's port-register balance and the top's hold allowance, section Run R16
 
 Cells are the synthesized count (the flow's ``synth_stat``), before taps and placement repair, unless the row says otherwise. From T5 on, WNS, TNS and hold come from sign-off's own timing of the routed layout with extracted parasitics, and DRC is the router's count.
 
@@ -411,13 +422,13 @@ The time of ``make signoff`` stage by stage, and the order in which it now runs 
 Runs of record
 --------------
 
-Main's last finished run is R15: ``make signoff`` of commit 027e329, the tile's clock-tree change, with ``SIGNOFF PASS`` at both levels and PASS on the own checks of both levels, scan shift and power, and one miss in flat timing, hold at FF on two inputs that end at the top's own registers (-2.5 ps on ``lane_enable[0]``, -11.1 ps in shift mode on ``scan_in[8]``), which stands in ``signoff/pending`` (the run record Runs R15 and R16). It is not a release: it ran at the ordinary bars with ``--record``, so ``runs/signoff.csv`` holds R15's rows for both levels. R14 (commit 9007347) was main's run of record before it and missed the port-register spread (the run record Run R14: the ring node's write-lost change). Run R16, commit fb898b9 on R15's build from the top's ECO stage, was under way when this was written.
+Main's run of record is R16: ``make signoff`` of commit fb898b9 on the build of R15 (commit 027e329, the tile's clock-tree change), continued from the top's ECO stage, with ``SIGNOFF PASS`` at both levels and PASS on every project check, flat timing included, so ``signoff/pending`` is empty (the run record Runs R15 and R16). It is not a release: it ran at the ordinary bars with ``--record`` on a build that R15 had begun, so ``runs/signoff.csv`` holds R16's rows for both levels. R15 passed all but flat timing's hold at FF on two inputs that end at the top's own registers; R14 (commit 9007347) missed the port-register spread (the run record Run R14: the ring node's write-lost change).
 
 Release 1.0's run of record is R13: ``make signoff`` from a clean clone of main (commit 72c7a49) started and finished in one session, 4 hours 55 minutes, ending in ``SIGNOFF PASS`` at the release bars at both levels and PASS on every project check, flat timing included (the run record Clean run R13). Its tile is T11's database byte for byte (the run record Lane tile with pcs_valid out of the target select), and its top is E14's. R13's sign-off runs compared their figures with T11's and R12's rows of ``runs/signoff.csv`` and passed.
 
 R12 (the run record Top around tile T11) was the top before it: ``SIGNOFF PASS`` but flat clk insertion at 600.7 ps at SS against 595 ps, which the trunk's smaller buffers of E13, with the climbs that E14 drew, took to 576.6 ps.
 
-Earlier tops, for comparison with R11 to R15:
+Earlier tops, for comparison with R11 to R16:
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +489,13 @@ Earlier tops, for comparison with R11 to R15:
      - 24.0
      - 21.1 ps after
      - ``SIGNOFF PASS``, 34 checks, setup +66.0 ps, hold +5.9 ps
+   * - R16 (commit fb898b9, R15's tile)
+     - +19.6, +9.4 (+1.9 in shift mode)
+     - 578.2 (skew 76.0)
+     - 572.6
+     - 24.2
+     - 21.0 ps after
+     - ``SIGNOFF PASS``, 34 checks, setup +65.7 ps, hold +9.4 ps
 
 R9 is the last top that passed flat timing as well. Neither R9 nor R10 can be rebuilt exactly, because their lane control registers' cells were stacked in the order of their memory addresses until commit 9945e47 (the run record Top routed to GDS, section Placement that followed memory addresses). Experiments E9 and E10 gave the far lane enable registers a clock buffer of their own and were not adopted. Experiment E11 put a sibling of the leaf buffer at each such register and took the worst register clock pin to 28.7 ps at TT on R11's placement, with sign-off's timing group passing. It is not in the flow yet.
 

@@ -145,7 +145,49 @@ Run R16
 -------
 
 R16 is ``make signoff SIGNOFF_RELEASE=no SIGNOFF_ARGS=--record`` of commit fb898b9 in the same clone and build,
-started at 02:03:56 UTC. Its stamps found every stage up to the top's routing up to date and went on from the
-top's ECO stage; every part of the sign-off ran again, since the checkout's files had changed.
+started at 02:03:56 UTC (a first start at 02:01 with the lane enables' allowance alone was stopped at the ECO
+stage's extraction, once the shift-mode miss had been read). Its stamps found every stage up to the top's routing
+up to date and went on from the top's ECO stage; every part of the sign-off ran again, since the checkout's files
+had changed, and the top's sign-off run waited for the tile's as ``make signoff`` orders them. It ended at
+04:05:01 UTC, 2 hours 1 minute; ``runs/r16_stage_times.rst`` gives its stages (it counts from the tile's
+synthesis in R15, so its tile rows are R15's and its top rows up to routing too).
 
-.. image:: jablonec_thp_routed_r15.png
+- ECO stage, first reading on the ECO constraints: setup +31.2 ps, hold -27.1 ps (margin 10 ps); 98 hold buffers,
+  196 nets changed (R15: 75 and 150). The Vt stage swapped nothing. Final report on the flow's constraints: setup
+  +32.7 ps, hold +9.4 ps (R15: +33.0 and +3.0 ps); the clock figures are R15's, since the tree did not change.
+- Own checks of both levels, scan shift and the power report pass as in R15 (port-register spread 22.7 ps at SS
+  and 13.3 ps at FF; 374.0, 195.3 and 17.4 mW, 52.2% and 4.6%).
+- Flat timing (``runs/r16_flat_excerpt.txt``): PASS in both modes at both corners. Setup +19.6 ps at SS (the
+  ``scan_in[0]`` path of R15, untouched), hold +9.4 ps at FF in the functional mode (a register path in the top)
+  and +1.9 ps in shift mode, now on ``scan_in[8]`` into the SI of ``u_registers.pending_address[1]`` (R15: -11.1
+  ps), where the ECO stage added one hold buffer; the lane enables read +16.2 ps of hold at FF (R15: -2.5 ps).
+  clk insertion 578.2 ps at SS and 421.8 ps at FF, skew 76.0 and 60.6 ps. The SI path came out of the repair below the
+  10 ps margin that the ECO constraints aimed at (by about 13 ps, reckoning the 15.1 ps between the flow's reading
+  and flat timing's), since the repair judges a new buffer on estimated wires and routing then lengthened the
+  wires around it: the margin left there is thin.
+- Top: ``SIGNOFF PASS jablonec_thp``, 34 checks (29 passed, 5 with nothing to judge), record written. Setup +65.7
+  ps at SS, hold +9.4 ps at FF in both modes (R15: +66.0 and +5.9 ps), port skew 27.0 ps, IR drop 1.46%, cell area
+  2389.9 um2, wire 245,304 um, 191.5 mW, coverage 100% and 100%, mutants 29 of 30 and 17 of 20 (survivors 14, 101,
+  105 and 109). ``runs/r16_signoff_excerpt.txt`` holds the report in short.
+- Tile: ``SIGNOFF PASS lane_tile`` again on R15's tile, with R15's figures (``runs/r16_tile_signoff_excerpt.txt``).
+
+Summary (``build/signoff/summary.txt``)::
+
+    SIGNOFF PASS signoff lane_tile
+    SIGNOFF PASS signoff jablonec_thp
+    PASS own-checks-lane_tile
+    PASS own-checks-jablonec_thp
+    PASS scan-shift-lane_tile
+    PASS scan-shift-jablonec_thp
+    PASS power-report
+    PASS flat-timing
+
+With every part passed, ``signoff/pending`` is emptied, and R16 is main's run of record. ``runs/signoff.csv``
+holds R16's rows: the top's as R16 wrote them, the tile's as R15 wrote them and R16 wrote them again.
+
+``make handoff`` on R16's build (two threads, 02:38 to 02:59 UTC, beside the tile's sign-off run, the power report
+and flat timing) wrote all 16 views, and its check passed all 13 parts.
+
+.. image:: jablonec_thp_routed_r16.png
+
+R16's routed top; R15's is ``jablonec_thp_routed_r15.png``.

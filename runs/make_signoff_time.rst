@@ -398,3 +398,16 @@ the top's synthesis and flow 79 (16:40 to 17:59 UTC), and the top's checks 72 (t
 the power report 29, flat timing 65). Tile, top and checks together took 3 hours 36 minutes, against R13's 4 hours
 55 minutes. Beside it ran the function checks of CI at three threads (16:40 to 17:20), short probes, from 18:27 experiment E15 at low
 priority (eight threads), and from 18:46 ``make handoff`` (two threads, 23 minutes).
+
+Measured: runs R15 and R16
+--------------------------
+
+Neither is a whole ``make signoff`` from an empty build folder (run record Runs R15 and R16). R15 ran from the
+tile's routing on a build whose tile synthesis, placement and clock tree ``make lane_tile-cts`` had made just
+before in the same clone: the tile took 68 minutes from synthesis (22:06 to 23:16 UTC; detailed route and fill 37
+at 14 threads, ECO stage 22), the top's views and flow 82 (23:18 to 00:40), and the checks 78 (the top's sign-off
+run 68 minutes, the power report 36, flat timing 69), 3 hours 50 minutes in all (``runs/r15_stage_times.rst``).
+R16 went on from the top's ECO stage at 02:03:56 and ended at 04:05:01: the ECO, Vt and final stages took 29
+minutes, but every part ran again since the checkout's files had changed, and the top's sign-off run (61 minutes)
+waited for the tile's (60 minutes). Beside R16 ran ``make handoff`` (two threads, 21 minutes).
+

@@ -9,19 +9,19 @@ jablonec_thp,bench_idle_end_ns,14077.9
 jablonec_thp,bench_idle_start_ns,12271.9
 jablonec_thp,bench_lane_latency_cycles,7
 jablonec_thp,bench_reenable_cycles,9
-jablonec_thp,cell_area_um2,2388.26
+jablonec_thp,cell_area_um2,2389.94
 jablonec_thp,core_area_um2,179488
 jablonec_thp,die_area_um2,184410
 jablonec_thp,excepted_endpoints,656
 jablonec_thp,exceptions,18
-jablonec_thp,hold_slack_ns,0.005915
+jablonec_thp,hold_slack_ns,0.009356
 jablonec_thp,max_delays_ns,0.903
 jablonec_thp,period_ns,0.903
 jablonec_thp,power_mw,191.475
-jablonec_thp,setup_slack_ns,0.065952
+jablonec_thp,setup_slack_ns,0.065709
 jablonec_thp,synth_cells,4274
 jablonec_thp,timed_endpoints,35990
-jablonec_thp,wire_length_um,245221
+jablonec_thp,wire_length_um,245304
 lane_tile,bench_codes_per_cycle,1536
 lane_tile,bench_cycles,15590
 lane_tile,bench_eight_end_ns,12262.8
