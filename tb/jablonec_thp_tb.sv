@@ -1725,6 +1725,100 @@ module jablonec_thp_tb;
                      lane));
   endtask
 
+  // Check that the set of a one-block apply stays in use after the next commit's cancel
+  // A commit is applied to a single block, and the lane stays active with no valid block until shortly before the
+  // next commit's apply. That block made the new set and its target active, so blocks accepted after the next
+  // commit's cancel and before its apply must use the new set with its own target, not the target of the set
+  // before it. The loader sends the four shadow writes at least 5 cycles after the cancel and the apply after them
+  // (interface specification, section Configuration chain), so the cancel is in the tile's chain register at least
+  // 9 cycles before the apply, and at least 10 cycles before the block that the apply tags: a block accepted in the
+  // 9 cycles before the tagged block came after the cancel. The bench cannot see the cancel, so pcs_valid rises 2, 5
+  // and 8 cycles before the tagged block that the apply delay of a commit of the same lane predicts, and stays high.
+  // A trial counts only if pcs_valid rose within the 9 cycles before the tagged block, and the check fails when no
+  // trial does.
+  task automatic check_target_after_lone_tag(int lane);
+    longint apply_delay;
+    longint lone_cycle;
+    longint rise_cycle_valid;
+    longint next_tag;
+    longint frame_before;
+    int errors_before;
+    int landed;
+    bit hit;
+    string outcome;
+
+    // Measure the apply delay with the lane running
+    progress($sformatf("check target after a lone tagged block: measuring the apply delay of lane %0d", lane));
+    valid_force[lane] = 1;
+    enable_control[lane] = 1;
+    stage_target_change(lane);
+    commit_lane(lane);
+    wait_until_cycle(commit_high[lane] + 12);
+    apply_delay = candidates[lane][0].tag_cycle - 1 - commit_frame_cycle[lane];
+    foreach (candidates[lane][i])
+      if (candidates[lane][i].tag_cycle != candidates[lane][0].tag_cycle)
+        fail($sformatf("check target after a lone tagged block: lane %0d apply tag not resolved", lane));
+    progress($sformatf("lane %0d: apply in the tile %0d cycles after the commit frame", lane, apply_delay));
+
+    errors_before = errors;
+    landed = 0;
+    for (int trial = 1; trial <= 3; trial++) begin
+      // Apply a new target to exactly one block, after the apply has surely reached the tile
+      valid_force[lane] = 0;
+      stage_target_change(lane);
+      commit_lane(lane);
+      wait_until_cycle(commit_high[lane] + 2);
+      lone_cycle = cycle + 1;
+      valid_force[lane] = 1;
+      wait_cycles(1);
+      valid_force[lane] = 0;
+      wait_cycles(8);
+      foreach (candidates[lane][i])
+        if (candidates[lane][i].apply_state != APPLY_NONE || candidates[lane][i].tag_cycle != lone_cycle)
+          fail($sformatf("check target after a lone tagged block: lane %0d did not tag the block of cycle %0d",
+                         lane, lone_cycle));
+
+      // Commit another set, and start the blocks shortly before its expected apply
+      // The commit's write runs beside this task, since its frame returns too late for the earliest trial.
+      stage_target_change(lane);
+      wait_until_cycle(commit_high[lane] + 10);
+      frame_before = commit_frame_cycle[lane];
+      fork
+        automatic int chosen = lane;
+        reg_write_ok(ADDR_COMMIT, 64'(chosen));
+      join_none
+      while (commit_frame_cycle[lane] == frame_before)
+        @(core_tick);
+      rise_cycle_valid = commit_frame_cycle[lane] + apply_delay + 1 - (3 * trial - 1);
+      if (cycle + 2 > rise_cycle_valid)
+        fail($sformatf("check target after a lone tagged block: blocks of lane %0d due in cycle %0d, which has passed",
+                       lane, rise_cycle_valid));
+      wait_until_cycle(rise_cycle_valid - 1);
+      valid_force[lane] = 1;
+      wait_until_cycle(commit_high[lane] + 20);
+      next_tag = candidates[lane][0].tag_cycle;
+      foreach (candidates[lane][i])
+        if (candidates[lane][i].apply_state != APPLY_NONE || candidates[lane][i].tag_cycle != next_tag)
+          fail($sformatf("check target after a lone tagged block: lane %0d apply tag not resolved", lane));
+      hit = (rise_cycle_valid <= next_tag - 1) && (rise_cycle_valid >= next_tag - 9);
+      landed += hit;
+      if (hit)
+        outcome = $sformatf("%0d blocks accepted before the tagged block of cycle %0d", next_tag - rise_cycle_valid,
+                            next_tag);
+      else
+        outcome = $sformatf("the tagged block of cycle %0d lies outside the trial's 9 cycles", next_tag);
+      progress($sformatf("lane %0d: lone tagged block in cycle %0d, blocks from cycle %0d, %0d cycles before %s: %s",
+                         lane, lone_cycle, rise_cycle_valid, 3 * trial - 1, "the expected apply", outcome));
+    end
+    valid_force[lane] = -1;
+    if (errors > errors_before)
+      fail($sformatf("check target after a lone tagged block: lane %0d left the set of its one-block apply %s",
+                     lane, "before the next apply"));
+    if (landed == 0)
+      fail($sformatf("check target after a lone tagged block: %s lane %0d blocks between the cancel and the apply",
+                     "no trial gave", lane));
+  endtask
+
   // Commit: every change of t, partial rewrite, disable in the window, commit behind commit
   task automatic test_commit();
     int target_order [13];
@@ -1851,6 +1945,10 @@ module jablonec_thp_tb;
 
     // check cancel after dropped tags
     check_cancel_after_dropped_tags(0);
+    check_lane_sets(0);
+
+    // check target after a lone tagged block
+    check_target_after_lone_tag(0);
     check_lane_sets(0);
   endtask
 
