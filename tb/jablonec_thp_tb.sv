@@ -1947,9 +1947,11 @@ module jablonec_thp_tb;
     check_cancel_after_dropped_tags(0);
     check_lane_sets(0);
 
-    // check target after a lone tagged block
-    check_target_after_lone_tag(0);
+    // check target after a lone tagged block, in every lane
+    for (int lane = 0; lane < 16; lane++)
+      check_target_after_lone_tag(lane);
     check_lane_sets(0);
+    check_lane_sets(15);
   endtask
 
   // Send a frame and wait for it to leave
